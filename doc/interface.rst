@@ -1,0 +1,393 @@
+Tignish-SPE interface
+=====================
+
+This page gives what is seen at the ports and registers of ``tignish_spe``: enough to verify the
+block from outside. The arithmetic behind the values is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - core clock, 904 ps
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronised inside
+   * - ``fft_valid``
+     - in
+     - 1
+     - clk_core
+     - a bin pair is present
+   * - ``fft_start``
+     - in
+     - 1
+     - clk_core
+     - the pair is bin pair 0 of a frame
+   * - ``fft_exponent``
+     - in
+     - 5
+     - clk_core
+     - block exponent, sampled with ``fft_start``
+   * - ``fft_i0``, ``fft_q0``
+     - in
+     - 18 each
+     - clk_core
+     - even bin, signed
+   * - ``fft_i1``, ``fft_q1``
+     - in
+     - 18 each
+     - clk_core
+     - odd bin, signed
+   * - ``trace_valid``
+     - out
+     - 1
+     - clk_core
+     - a trace beat is present, for exactly one cycle
+   * - ``trace_start``
+     - out
+     - 1
+     - clk_core
+     - the beat is pair 0 of a dump
+   * - ``trace_data``
+     - out
+     - 96
+     - clk_core
+     - two bins of peak, average and quasi-peak in log units
+   * - ``hist_valid``
+     - out
+     - 1
+     - clk_core
+     - a readout beat is offered
+   * - ``hist_ready``
+     - in
+     - 1
+     - clk_core
+     - the receiver takes the beat
+   * - ``hist_last``
+     - out
+     - 1
+     - clk_core
+     - last beat of a drain
+   * - ``hist_data``
+     - out
+     - 64
+     - clk_core
+     - four 16-bit counters
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - APB clock, 10 ns, asynchronous to ``clk_core``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, synchronised inside
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``, ``pprot``
+     - in
+     - 12, 1, 1, 1, 32, 4, 3
+     - pclk
+     - APB4 request
+   * - ``prdata``, ``pready``, ``pslverr``
+     - out
+     - 32, 1, 1
+     - pclk
+     - APB4 response
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - interrupt, level, active high
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - scan chain outputs, 0 in the RTL
+
+FFT stream
+----------
+
+The stream has no ready. A pair is taken on each rising edge of ``clk_core`` at which ``fft_valid``
+is high. ``fft_start``, ``fft_exponent`` and the bin inputs are read only with ``fft_valid``. Gaps of
+any length may fall anywhere, inside a frame or between frames. After a core reset or a resync the
+first accepted ``fft_start`` defines pair 0, and the engine counts pairs from it. While the engine
+is in reset, and in the cycles in which the reset synchroniser still holds it, pairs are dropped.
+
+Trace stream
+------------
+
+The trace stream has no ready. A dump frame produces 512 beats, one for each pair in pair order,
+with ``trace_start`` on the beat of pair 0. Each beat is held for exactly one cycle with
+``trace_valid`` high. A beat leaves a fixed number of steps after its pair was taken, so gaps in the
+input appear as gaps between beats. ``trace_valid`` is low during a core reset.
+
+Histogram readout
+-----------------
+
+A beat transfers on a rising edge of ``clk_core`` at which ``hist_valid`` and ``hist_ready`` are both
+high. Once ``hist_valid`` is high, it and ``hist_data`` and ``hist_last`` stay unchanged until the
+transfer. ``hist_ready`` may change at any time and may be high without a beat. A beat can transfer
+in a stall cycle. ``hist_valid`` is low during a core reset, and a drain cut by a reset or a resync
+is not resumed.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. ``paddr[1:0]`` is ignored, and so is ``pprot``.
+Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - 31:0
+     - RO
+     - 0x53504501
+     - block identity and version
+   * - 0x004
+     - ``CTRL``
+     - 0 ``COMMIT``
+     - W1, RO
+     - 0
+     - write 1 to commit the configuration; reads 1 while the commit is in flight
+   * -
+     -
+     - 1 ``QP_RESTART``
+     - W, RO
+     - 0
+     - with ``COMMIT``: restart quasi-peak and take ``QP_SCALE`` into use; reads the flag in flight
+   * -
+     -
+     - 2 ``RESYNC``
+     - W, RO
+     - 0
+     - with ``COMMIT``: relock to the next ``fft_start`` as after a core reset; reads the flag in flight
+   * - 0x008
+     - ``STATUS``
+     - 0 ``COMMIT_BUSY``
+     - RO
+     - 0
+     - a commit or reload is in flight
+   * -
+     -
+     - 1 ``CORE_RESET``
+     - RO
+     - 1
+     - the core is in reset (synchronised)
+   * -
+     -
+     - 2 ``LOCKED``
+     - RO
+     - 0
+     - the engine counts frames from an accepted ``fft_start`` (synchronised)
+   * -
+     -
+     - 8 ``START_ERROR``
+     - W1C
+     - 0
+     - an ``fft_start`` came at a pair count other than 0
+   * -
+     -
+     - 9 ``HIST_OVERRUN``
+     - W1C
+     - 0
+     - a set swap waited for a drain
+   * -
+     -
+     - 10 ``CONFIG_ERROR``
+     - W1C
+     - 0
+     - a commit was refused
+   * -
+     -
+     - 11 ``DRAIN_DONE``
+     - W1C
+     - 0
+     - a histogram drain ended
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - 11:8
+     - RW
+     - 0
+     - ``irq`` is high while any ``STATUS[11:8]`` bit and its enable are both 1
+   * - 0x010
+     - ``TRACE_FRAMES``
+     - 15:0
+     - RW
+     - 1
+     - frames in a trace interval, 1 to 65535
+   * - 0x014
+     - ``HIST_FRAMES``
+     - 15:0
+     - RW
+     - 8
+     - frames in a histogram window, at least 5 at 64 rows
+   * - 0x018
+     - ``AVG_SHIFT``
+     - 4:0
+     - RW
+     - 4
+     - average IIR weight ``2^-AVG_SHIFT``
+   * - 0x01C
+     - ``REF_LEVEL``
+     - 15:0
+     - RW
+     - 0x4000
+     - histogram top row, in units of ``L``
+   * - 0x020
+     - ``ROW_SHIFT``
+     - 3:0
+     - RW
+     - 8
+     - histogram row step ``2^ROW_SHIFT`` units of ``L``
+   * - 0x024
+     - ``QP_SCALE``
+     - 15:0
+     - RW
+     - 0x4000
+     - the ``L`` that maps to a quasi-peak magnitude of 2^32
+   * - 0x028
+     - ``QP_CHARGE``
+     - 15:0 mantissa, 20:16 shift
+     - RW
+     - 0x000BF2AB
+     - charge coefficient, per frame
+   * - 0x02C
+     - ``QP_DISCHARGE``
+     - 15:0 mantissa, 20:16 shift
+     - RW
+     - 0x000EE1F3
+     - discharge coefficient, per 64 frames
+   * - 0x030
+     - ``QP_METER``
+     - 15:0 mantissa, 20:16 shift
+     - RW
+     - 0x000CC22E
+     - meter coefficient, per 64 frames
+   * - 0x034
+     - ``START_ERRORS``
+     - 7:0
+     - RO
+     - 0
+     - start error events received, saturating at 255; cleared with ``STATUS.START_ERROR``
+   * - 0x038
+     - ``PARAMS``
+     - 7:0
+     - RO
+     - ``HIST_ROWS``
+     - histogram rows built
+
+The configuration registers are ``TRACE_FRAMES`` to ``QP_METER``. Their values reach the engine only
+by a commit.
+
+APB responses
+~~~~~~~~~~~~~
+
+``pready`` is high in every access phase once the register block is out of reset, so an access takes
+two ``pclk`` cycles. While the register block is in reset, including the two cycles in which its
+reset synchroniser still holds it after ``presetn`` rises, ``pready`` is low and no access completes.
+``pslverr`` is raised with ``pready`` for:
+
+* an address above ``PARAMS``;
+* a write to a configuration register while ``COMMIT_BUSY`` is 1, which is not performed;
+* a write of ``COMMIT`` = 1 while ``COMMIT_BUSY`` is 1, which is ignored;
+* a refused commit: ``TRACE_FRAMES`` of 0, or ``HIST_FRAMES`` below the shortest window. It sets
+  ``CONFIG_ERROR`` and starts nothing.
+
+A write to a read-only register or field is ignored without an error.
+
+Commit timing
+~~~~~~~~~~~~~
+
+A commit written while the engine is locked is loaded at the engine's next frame start, in the frame
+called the commit frame, and ``COMMIT_BUSY`` falls once the commit frame's first pair has passed the
+last stage that holds a copy. A commit written while the engine waits for its first ``fft_start``
+loads at once. A commit with ``RESYNC`` also loads at once and then acts as a core reset of the
+engine's frame, trace and histogram state: ``trace_valid`` and ``hist_valid`` fall, a drain in progress
+is dropped, and the engine waits for the next ``fft_start``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - APB write to a configuration register during a commit
+     - not performed, ``pslverr`` = 1; the commit carries the values held at the commit write
+   * - ``COMMIT`` written during a commit
+     - ignored, ``pslverr`` = 1
+   * - ``STATUS`` write-1-to-clear in the same cycle as a new event of that bit
+     - the event wins and the bit stays 1
+   * - two events of one kind within one handshake (about 40 ns)
+     - merged into one event; ``START_ERRORS`` counts events received
+   * - commit across a core reset
+     - held; it loads at once after the core leaves reset, followed by a reload
+   * - core reset with no commit in flight
+     - a reload of the current register values follows the reset; ``COMMIT_BUSY`` is 1 until it is done
+   * - commit across an APB reset
+     - withdrawn; the core loads all of it or none of it, and the registers return to their defaults
+   * - set swap during a drain
+     - the swap waits until the drain ends, one frame at a time, and ``HIST_OVERRUN`` is set
+   * - the last column update of a window and the first drain read of that set
+     - the drain starts after the update, which writes the column to its own set
+   * - state SRAM read and write in one step
+     - on opposite banks: the read-to-write distance is an odd number of steps
+   * - histogram update and drain in one step
+     - on opposite sets, except for the last column of a window, as above
+   * - ``fft_start`` at a pair count other than 0
+     - ignored, ``START_ERROR`` event
+   * - ``fft_start`` during a core reset or in the first cycles after it
+     - dropped; the engine locks to a later ``fft_start``
+   * - a drain beat in a stall cycle
+     - the beat transfers if ``hist_ready`` is high
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock domain
+     - What it does
+   * - ``rst_core_n`` low
+     - clk_core
+     - stops the engine, drops ``trace_valid`` and ``hist_valid``, drops a drain, returns the shadow
+       registers to their defaults and clears the core's status. APB registers are unchanged.
+       Afterwards the engine waits for ``fft_start``, a reload follows, frame 0 restarts all
+       detectors, and the first window's first frame writes its counts without reading.
+   * - ``presetn`` low
+     - pclk
+     - returns every APB register to its reset value and withdraws a waiting commit. The engine runs
+       on with its shadow copy, and its events in this time are lost.

@@ -1,0 +1,413 @@
+Tignish-SPE specification
+=========================
+
+Tignish-SPE is the spectrum detector and persistence engine of a real-time spectrum and EMI
+analyzer. It takes the FFT engine's spectrum, two bins per ``clk_core`` cycle, and turns it into
+detector traces and a persistence histogram. The block is hardened flat as ``tignish_spe`` on
+ASAP7 and closes at 1.10592 GHz (904 ps), the ADC's decimated complex rate. It contains about
+50,000 standard cells and six ``fakeram7_256x256`` SRAMs. The ports, registers and the outcome of
+every request that can meet another are given in the interface description (``interface.rst``).
+
+Data flow
+---------
+
+The FFT engine sends 1,024-bin frames at 50% overlap as a valid-only stream of bin pairs. A frame
+is 512 pairs and arrives in 512 cycles when the stream has no gaps, which is one frame every
+462.96 ns. Bin 0 of a pair is the even bin, bin 1 the odd one.
+
+Each bin passes through the same chain, one lane for the even bins and one for the odd bins:
+
+1. Power and log. The power ``P`` and its logarithm ``L`` are formed from I, Q and the frame's
+   block exponent.
+2. Magnitude. ``L`` is turned back into a linear magnitude ``M`` against the quasi-peak scale.
+3. Detectors. The peak, average and quasi-peak detectors update the bin's state, which is read
+   from and written back to the state SRAMs once a frame.
+4. Trace. In a dump frame the state read from the SRAM is converted to log units and sent on the
+   trace port, 96 bits a pair.
+5. Histogram. ``L`` is mapped to an amplitude row, and the hits of a column of eight bins are added
+   to the active histogram set. The idle set is drained on the readout port.
+
+Step enable and stalls
+~~~~~~~~~~~~~~~~~~~~~~
+
+Input registers load on ``fft_valid``. Their registered copy, the step enable, advances every
+datapath register and every SRAM access in the next cycle. A cycle without the step enable is a
+stall, in which no datapath register and no SRAM changes. A run with input gaps therefore produces
+the same trace and histogram contents as the same data without gaps. Outputs lag inputs by the
+pipeline depth counted in steps, so the last pairs of a stream leave the block only when later
+pairs push them out.
+
+The step enable register is replicated, one copy for each placement region (input and lanes,
+detectors and state banks, trace, histogram update, histogram drain and readout), and each copy
+drives the clock gates and SRAM enables of its region. Four kinds of register act in a stall:
+
+* control registers with a synchronous reset, whose clock gate is also opened by the reset, so a
+  reset inside an input gap takes effect;
+* the SRAM hold registers and read flags, which run on the ungated clock;
+* ``trace_valid`` and ``trace_start``, loaded every cycle with the stage's valid AND the step
+  enable, so each trace beat is presented for exactly one cycle;
+* the readout skid buffer, which runs on its own gate (push or pop), so a beat is taken by
+  ``hist_ready`` whether or not the cycle is a step.
+
+Frames and pair counting
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset or a resync the engine waits for ``fft_start``. Pairs before it are dropped.
+From that pair on the engine counts pairs itself, 0 to 511, and a frame begins at pair 0. The
+block exponent is sampled with an accepted ``fft_start`` and applies to the whole frame. An
+``fft_start`` at any other count is ignored, counted, and reported as a start error, because a
+start at an odd pair would put a read and a write on one state bank. A frame whose pair 0 comes
+without ``fft_start`` is taken as a frame and keeps the previous exponent.
+
+The frame counter counts frames from the first frame after a reset or resync (frame 0).
+
+Arithmetic
+----------
+
+All quantities are unsigned integers unless stated. ``>>`` truncates (floor, also for negative
+values), and ``msb(x)`` is the index of the highest set bit.
+
+Log function
+~~~~~~~~~~~~
+
+One log function serves the power, the average trace and the quasi-peak trace. It uses a 64-entry
+table with linear interpolation between entries:
+
+.. code-block:: text
+
+   T[j] = floor(4096 * log2(1 + j/64) + 0.5)    j = 0..63,  T[64] = 4096
+
+   LOG(x, o) = 0                                            if x = 0
+             = ((n + o) * 2^20 + T[k] * 256 + (T[k+1] - T[k]) * r + 2^11) >> 12
+   where n = msb(x), and the 14 bits of x that follow its leading one (zeros appended where x
+   has fewer) give k (the first 6) and r (the next 8).
+
+The result is a 16-bit log2 with its LSB at 1/256, rounded half up. ``T[0]`` to ``T[63]`` are
+stored and ``T[64]`` is the constant 4096.
+
+Power and log
+~~~~~~~~~~~~~
+
+For each bin, with I and Q as signed 18-bit values and ``e`` the frame's block exponent (0 to 31):
+
+.. code-block:: text
+
+   P = I^2 + Q^2                 36 bits, at most 2^35
+   L = LOG(P, 2e)                16 bits, log2 of P * 2^(2e), LSB 1/256
+
+``L`` is 0 for zero power. Its largest value is 25,088 (``P`` = 2^35, ``e`` = 31), so it never
+saturates. One LSB of ``L`` is 0.01176 dB of power.
+
+Magnitude
+~~~~~~~~~
+
+The quasi-peak input is the linear magnitude ``M = 2^32 * 2^((L - qp_scale)/512)``, 40 bits,
+scaled so that ``L = qp_scale`` gives 2^32, and saturating at 2^40 - 1. It is computed from a
+second 64-entry table with interpolation over 3 bits:
+
+.. code-block:: text
+
+   A[j] = floor(65536 * (2^(j/64) - 1) + 0.5)   j = 0..63,  A[64] = 65536
+
+   E = L - qp_scale + 16384                       signed
+   M = 0                                          if E < 0
+     = 2^40 - 1                                   if E >= 20480
+     = ((2^19 + A[k] * 8 + (A[k+1] - A[k]) * r) << i) >> 19   otherwise
+   where i = E >> 9, k = (E >> 3) & 63, r = E & 7
+
+Average format
+~~~~~~~~~~~~~~
+
+The average is held as power in a 32-bit floating format: a 6-bit exponent ``x`` and a 26-bit
+mantissa ``m`` with value ``m * 2^x``. A bin's input to the average is:
+
+.. code-block:: text
+
+   v = P * 2^(2e)
+   (x, m) = (0, v)                              if v < 2^26
+          = (63, 2^26 - 1)                      if msb(v) - 25 > 63    (saturated)
+          = (msb(v) - 25, v >> (msb(v) - 25))   otherwise
+
+Detectors
+~~~~~~~~~
+
+Each bin has 128 bits of state: peak (16), average (32: exponent in bits 31:26, mantissa in 25:0),
+quasi-peak charge ``C`` (40) and quasi-peak meter ``Q`` (40). The bin's word in the state SRAM
+holds them as ``{Q, C, average, peak}``, peak in the low bits.
+
+A restart frame sets the state from the frame's own input. Otherwise the state is updated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detector
+     - Restart
+     - Update
+   * - Peak
+     - ``L``
+     - ``max(peak, L)``
+   * - Average
+     - ``(x, m)`` of the input
+     - shift-weighted IIR below
+   * - Quasi-peak charge
+     - ``M``
+     - charge, then discharge in an interval frame
+   * - Quasi-peak meter
+     - ``M``
+     - meter in an interval frame
+
+Average IIR, with state ``(xa, ma)``, input ``(xi, mi)`` and ``s = avg_shift``:
+
+.. code-block:: text
+
+   X = max(xa, xi)
+   a = ma >> (X - xa)
+   b = mi >> (X - xi)
+   t = a + ((b - a) >> s)                      signed difference, arithmetic shift
+   z = 0                                       if X = 0 or t >= 2^25
+     = min(X, 25 - msb(t))                     if t > 0
+     = X                                       if t = 0
+   new state = (X - z, t << z)
+
+Quasi-peak, with coefficients given as a 16-bit mantissa ``c`` and a 5-bit shift ``s``
+(value ``c * 2^-(16+s)``):
+
+.. code-block:: text
+
+   charge:     C1 = C + (((M - C) * c_charge) >> (16 + s_charge))     if M > C, else C1 = C
+   discharge:  C2 = C1 - ((C1 * c_discharge) >> (16 + s_discharge))  in an interval frame, else C2 = C1
+   meter:      Q1 = Q + (((C2 - Q) * c_meter) >> (16 + s_meter))     in an interval frame, else Q1 = Q
+               (C2 - Q is signed and the shift floors)
+
+Charge is applied every frame. Discharge and meter are applied in interval frames only, which are
+the frames whose frame counter is 63 modulo 64, with coefficients set for a 64-frame interval. At
+one frame (463 ns) a 550 ms discharge coefficient would be about 2^-20.2, and truncation would then
+stop the decay 71 dB below full scale. At 64 frames it is 2^-14.2, and the decay stops about
+107 dB below full scale.
+
+The reset coefficients follow CISPR 16-1-1 band C/D (charge 1 ms, discharge 550 ms, meter 160 ms,
+the meter taken as a first-order section) at the 463 ns frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coefficient
+     - Interval
+     - Value
+     - Mantissa
+     - Shift
+   * - charge
+     - 1 frame
+     - 4.6286e-4
+     - 62123
+     - 11
+   * - discharge
+     - 64 frames
+     - 5.3871e-5
+     - 57843
+     - 14
+   * - meter
+     - 64 frames
+     - 1.8519e-4
+     - 49710
+     - 12
+
+Restarts
+~~~~~~~~
+
+Frame 0 after a core reset or a resync restarts all three detectors. A dump frame restarts peak
+and average. A quasi-peak restart, requested with a commit, restarts the quasi-peak state in the
+frame that loads the commit, and is the only event that loads a new ``qp_scale`` into use. The
+stored quasi-peak states are in ``qp_scale`` units, which is why the scale changes only with a
+restart.
+
+Trace output
+~~~~~~~~~~~~
+
+A trace interval is ``trace_frames`` frames, latched at the start of the interval. The first
+interval starts at frame 0. The frame that follows an interval's last frame is a dump frame, and it
+starts the next interval. In a dump frame the state read for each pair holds the final values of
+the interval, and one 96-bit beat is sent for the pair, in pair order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - bin 0 peak, ``peak``
+   * - 31:16
+     - bin 0 average, ``LOG(m, x)``
+   * - 47:32
+     - bin 0 quasi-peak, ``clamp(qp_scale_state + 2 * (LOG(Q, 0) - 8192), 0, 65535)``, 0 for ``Q`` = 0
+   * - 63:48
+     - bin 1 peak
+   * - 79:64
+     - bin 1 average
+   * - 95:80
+     - bin 1 quasi-peak
+
+All three fields are in the units of ``L``. ``qp_scale_state`` is the scale in which the dumped
+quasi-peak state was built: a quasi-peak restart in a dump frame changes the scale for the new
+state, while that frame's beats are still converted with the old one. With ``trace_frames`` = 1 every
+frame from frame 1 on is a dump frame, and the port carries 512 beats every 512 cycles.
+
+Histogram
+---------
+
+The histogram has ``HIST_ROWS`` amplitude rows (64, or 32 or 48 by parameter) and 128 columns of
+eight bins (column ``c`` holds bins ``8c`` to ``8c+7``, pairs ``4c`` to ``4c+3``). Each counter
+is 16 bits and saturates at 65535. Two sets are kept, an active one that counts and an idle one
+that drains.
+
+Row mapping
+~~~~~~~~~~~
+
+With the window's reference level and row shift:
+
+.. code-block:: text
+
+   depth = ref_level - L                          signed
+   row   = HIST_ROWS - 1 - min(max(depth, 0) >> row_shift, HIST_ROWS - 1)
+
+Row ``HIST_ROWS - 1`` is at or above the reference level, and each row below it is
+``2^row_shift`` LSB of ``L`` lower. The mapping is latched at the start of each window.
+
+Update
+~~~~~~
+
+The eight hits of a column, gathered over its four steps, are merged into one count of 0 to 8 for
+each row, and the counts are added to the column's counters of the set that was active when the
+column's frame started. In the first frame of the first window after a reset or resync the counts
+are written without reading, since the set's contents are unknown. The idle set is cleared before
+its first use.
+
+Memory layout, at 64 rows: set ``s`` uses two SRAMs, ``lo`` for rows 0 to 31 and ``hi`` for rows
+32 to 63. Word ``2c + h`` of ``lo`` holds rows ``16h`` to ``16h + 15`` of column ``c``, and the same
+word of ``hi`` holds rows ``32 + 16h`` to ``47 + 16h``. The counter of the lowest row is in bits
+15:0. At 48 rows ``hi`` holds rows 32 to 47 in its even words only, and at 32 rows the ``hi`` SRAMs
+are not built.
+
+The update is a four-step read-modify-write on each of the set's SRAMs: read ``2c``, read
+``2c + 1``, write ``2c``, write ``2c + 1``, in the four steps after the column's merge. The read data
+is registered, and the next cycle goes through the add and the saturation to the write pins. The
+last column of a window is therefore written in the first four steps of the next window, to the
+set named by its own set tag.
+
+Windows and swaps
+~~~~~~~~~~~~~~~~~
+
+A window is ``hist_frames`` frames, latched at the start of the window. The first window starts at
+frame 0 on set 0. When a window has run its length, the sets swap at the next frame start, and the
+old set drains. A swap that comes due before the previous drain has finished waits for it, frame by
+frame, and raises a histogram overrun event. Only readout backpressure can cause this, because the
+drain sends one beat a step and a window is at least 2,560 steps.
+
+The shortest window is 5 frames at 64 rows, 4 at 48 and 3 at 32. A commit of a shorter window, or of
+a trace interval of 0, is refused.
+
+Drain
+~~~~~
+
+The idle set drains in column order, four counters a 64-bit beat, starting after the old set's last
+column update. Beat ``b`` of a drain carries column ``b / (HIST_ROWS/4)`` and rows ``4q`` to
+``4q + 3``, where ``q = b mod (HIST_ROWS/4)``, with row ``4q`` in bits 15:0. A drain is 2,048 beats at
+64 rows, and ``hist_last`` marks its last beat. Each SRAM word is written to zero after its read, so
+the set is clear when the drain ends. The drain sends at most one beat a step, and a beat only when
+the skid buffer has room, so with ``hist_ready`` held high it ends at the same step whatever the
+input gaps.
+
+Configuration
+-------------
+
+Software writes the configuration registers and then commits them. The commit crosses to
+``clk_core`` by a four-phase request and acknowledge. The core loads its shadow registers at its
+next frame start, or at once while it waits for its first ``fft_start``, and acknowledges after the
+last lane copy has loaded. The frame that loads a commit is the commit frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Takes effect
+   * - ``avg_shift``, quasi-peak coefficients
+     - from the commit frame on, in both lanes
+   * - ``trace_frames``
+     - at the start of the next trace interval, at or after the commit frame
+   * - ``hist_frames``, ``ref_level``, ``row_shift``
+     - at the start of the next window, at or after the commit frame
+   * - ``qp_scale``
+     - at the next quasi-peak restart: the commit frame if the commit requests one, else the next
+       reset, resync or restarting commit
+
+Each lane copy of a setting loads when the commit frame's first pair reaches the stage that uses
+it, so pairs of two frames in the pipeline never see one shared value.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Serves
+   * - ``clk_core``
+     - 904 ps (10 ns in scan shift)
+     - datapath, SRAMs, trace and readout ports
+   * - ``pclk``
+     - 10 ns
+     - APB registers and interrupt
+
+The clocks are asynchronous to each other. Each reset is synchronised in its own domain and applied
+synchronously, since ASAP7 scan flip-flops have no asynchronous reset. Only control registers are
+reset. Datapath registers and SRAM contents are not.
+
+A core reset alone stops the engine, clears its status, drops ``trace_valid`` and ``hist_valid``, and
+leaves the APB registers as they were. A commit in flight completes after the core leaves reset,
+and the register block then issues a reload, a commit of the current register values, because the
+core's shadow registers return to their defaults. The engine waits for the next ``fft_start``.
+
+An APB reset alone returns the registers to their defaults, and the engine keeps running on its
+shadow copy. A commit waiting for its frame is withdrawn: its request falls one ``pclk`` cycle before
+the configuration registers return to their defaults, and the core sees the fall within three
+``clk_core`` cycles, so the core loads either the whole commit or nothing.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - commit request and acknowledge
+     - both
+     - four-phase handshake, two-flop synchronisers, both ends reset to 0
+   * - configuration data
+     - pclk to clk_core
+     - held stable from request to acknowledge, qualified by the synchronised request
+   * - status events (start error, overrun, drain done)
+     - clk_core to pclk
+     - one four-phase handshake each
+   * - core in reset, engine locked
+     - clk_core to pclk
+     - two-flop synchronisers
+   * - APB in reset
+     - pclk to clk_core
+     - two-flop synchroniser
+
+Each domain's reset state is synchronised into the other, so a reset of one side alone never reads
+as a request, an acknowledge or a status event. Crossing paths are bounded by one ``clk_core``
+period with ``set_max_delay -ignore_clock_latency``.
+
+Test
+----
+
+Full scan with 16 chains, none mixing clocks, the ``pclk`` domain on chains of its own. Flip-flops
+are swapped for SDFH scan flip-flops after the floorplan and stitched by location after the first
+global placement. SDFH has only an inverted output, so chains invert. Clock gates are ICGs with
+their test enable on ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low, and the
+flow rewires them. In the ``func`` mode ``scan_en`` is held at 0, and in the ``shift`` mode at 1 with
+both resets inactive.
