@@ -95,7 +95,7 @@ For each bin, with I and Q as signed 18-bit values and ``e`` the frame's block e
    P = I^2 + Q^2                 36 bits, at most 2^35
    L = LOG(P, 2e)                16 bits, log2 of P * 2^(2e), LSB 1/256
 
-``L`` is 0 for zero power. Its largest value is 25,088 (``P`` = 2^35, ``e`` = 31), so it never
+``L`` is 0 for zero power. Its largest value is 24,832 (``P`` = 2^35, ``e`` = 31), so it never
 saturates. One LSB of ``L`` is 0.01176 dB of power.
 
 Magnitude
@@ -135,7 +135,8 @@ Each bin has 128 bits of state: peak (16), average (32: exponent in bits 31:26, 
 quasi-peak charge ``C`` (40) and quasi-peak meter ``Q`` (40). The bin's word in the state SRAM
 holds them as ``{Q, C, average, peak}``, peak in the low bits.
 
-A restart frame sets the state from the frame's own input. Otherwise the state is updated:
+A restart frame sets the state from the frame's own input, in place of the update, also in an
+interval frame. Otherwise the state is updated:
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +181,8 @@ Quasi-peak, with coefficients given as a 16-bit mantissa ``c`` and a 5-bit shift
                (C2 - Q is signed and the shift floors)
 
 Charge is applied every frame. Discharge and meter are applied in interval frames only, which are
-the frames whose frame counter is 63 modulo 64, with coefficients set for a 64-frame interval. At
+the frames whose frame counter is 63 modulo 64, with coefficients set for a 64-frame interval. The
+phase follows the frame counter from the last reset or resync, not a quasi-peak restart. At
 one frame (463 ns) a 550 ms discharge coefficient would be about 2^-20.2, and truncation would then
 stop the decay 71 dB below full scale. At 64 frames it is 2^-14.2, and the decay stops about
 107 dB below full scale.
@@ -300,7 +302,9 @@ Windows and swaps
 A window is ``hist_frames`` frames, latched at the start of the window. The first window starts at
 frame 0 on set 0. When a window has run its length, the sets swap at the next frame start, and the
 old set drains. A swap that comes due before the previous drain has finished waits for it, frame by
-frame, and raises a histogram overrun event. Only readout backpressure can cause this, because the
+frame, and raises a histogram overrun event in each frame that it waits. A frame that waits still
+counts into the old set with the old mapping, and the new window's length and mapping are latched
+at the frame where the swap takes place. Only readout backpressure can cause a wait, because the
 drain sends one beat a step and a window is at least 2,560 steps.
 
 The shortest window is 5 frames at 64 rows, 4 at 48 and 3 at 32. A commit of a shorter window, or of

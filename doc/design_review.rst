@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete
+cases through it. Each row gives the failing case they showed, its severity, the fix now in the
+specification, and the bench run, model test or flow check that covers it. Bench runs are named
+by their ``+test`` argument. Model tests are in ``model/test_spe_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_core_n`` low for 16 cycles with ``fft_valid`` low: every step gate stays shut, so
+       reset control flops keep their values. A read followed by a stall loses the SRAM output.
+     - serious
+     - The gates of reset control registers are also opened by the reset. SRAM hold registers and
+       read flags run on the ungated clock.
+     - ``core_reset`` (a reset inside an input gap), ``gaps`` (stalls right after every SRAM read)
+   * - R2
+     - A dump frame with one gap cycle: ``trace_valid`` stays high for two cycles and the receiver
+       takes 513 beats.
+     - serious
+     - ``trace_valid`` and ``trace_start`` are loaded every cycle with the stage's valid AND the
+       step enable.
+     - ``gaps`` (beats counted, one cycle each)
+   * - R3
+     - Toggle handshakes: an APB reset after one commit reads as a request, a core reset leaves the
+       core on defaults, and status toggles turn into false events.
+     - serious
+     - Four-phase request and acknowledge with both ends reset to 0, each reset synchronised into
+       the other domain, a reload after a core reset.
+     - ``core_reset``, ``apb_reset``, ``commit``
+   * - R4
+     - The last column of a window is updated after the swap, writes zero to the now idle set, and
+       collides with the drain's first read.
+     - serious
+     - Each column carries its set tag, which selects the write data and the port owner. The drain
+       starts after that update.
+     - ``workload`` and ``gaps`` (column 127 of every window drained with its counts)
+   * - R5
+     - A 4-frame window: the 2,048-beat drain overruns without gaps but not with them, so gapped
+       and gap-free histograms differ.
+     - serious
+     - One drain beat a step at most. The shortest window is 5 frames at 64 rows, and a shorter
+       commit is refused.
+     - ``gaps`` at the 5-frame window, ``commit`` (a 4-frame commit refused)
+   * - R6
+     - Band C/D discharge at one update a frame truncates to zero below about 2^20, so the trace
+       stalls 71 dB below full scale.
+     - serious
+     - Charge every frame, discharge and meter every 64th frame with coefficients for that
+       interval. The floor moves to about 107 dB below full scale.
+     - ``qp_decay``, model test of the decay floor at both intervals
+   * - R7
+     - A reference level change moves new quasi-peak inputs by 10 dB against the stored states,
+       and a mid-window change puts one histogram on two row scales.
+     - serious
+     - A separate ``QP_SCALE`` that takes effect only with a quasi-peak restart. The reference
+       level and row shift are latched at each window start.
+     - ``commit`` (scale held until a restart, mapping changed at a swap), model test
+   * - R8
+     - Six macros with channels and halos make a 252.5 um row, leaving no north edge for the APB
+       registers.
+     - serious
+     - The APB registers and crossings sit at the north side of the logic band, reached over the
+       channels. The core is at least as wide as the row.
+     - floorplan check in CI (``scripts/check_floorplan.py``)
+   * - R9
+     - A 760 ps stage arrives about 80 ps late at SS with OCV and uncertainty. One extra detector
+       stage makes the read-to-write distance even.
+     - serious
+     - About 670 ps of logic a stage. The detector depth is a parameter, an assertion holds the
+       read-to-write distance odd, and a spare stage restores the parity.
+     - placed timing in the flow runs (``runs/``), the assertion in every bench run
+   * - R10
+     - The locked cell limit of 100,000 lets the size check pass at three times the estimate.
+     - serious
+     - None: the limit is a ceiling. The planned size is met with ``HIST_ROWS`` and reported against
+       the estimate.
+     - cell count of the first synthesis (``runs/``)
+   * - R11
+     - A commit loads at frame f+1's first pair while frame f's last pairs still use the old
+       reference downstream.
+     - minor
+     - Each copy loads when the commit frame's first pair reaches its stage. The acknowledge
+       follows the last copy.
+     - ``commit`` (coefficient change mid-run against the model)
+   * - R12
+     - At bring-up software commits before any frame arrives, and the commit never completes.
+     - minor
+     - While the engine waits for its first ``fft_start`` the shadow registers load at once.
+     - ``commit`` (a commit before the first frame)
+   * - R13
+     - The kit's SRAM model ORs each write into the word, so a drain's zero write keeps the counts.
+     - minor
+     - The project's own behavioural model of the macro, with a replacing write, in every
+       simulation.
+     - every bench run (``tb/fakeram7_256x256.sv``), ``workload`` (second drain of a set)
