@@ -1,0 +1,15 @@
+module spe_reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  output logic rst
+);
+
+  logic first_stage;
+
+  // no asynchronous reset: the kit's scan flip-flops have none, so assertion also waits two edges
+  always_ff @(posedge clk) begin
+    first_stage <= ~rst_n_async;
+    rst <= first_stage;
+  end
+
+endmodule
