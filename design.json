@@ -23,24 +23,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.904, "target_ns": 0.904},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.904,
+      "target_ns": 0.904
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tignish_spe_tb",
-    "files": ["tb/fakeram7_256x256.sv", "tb/tignish_spe_tb.sv"],
+    "files": [
+      "tb/fakeram7_256x256.sv",
+      "tb/tignish_spe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=commit",
+      "+test=backpressure",
+      "+test=start_error",
+      "+test=qp_decay",
+      "+test=saturation"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/spe_model.py",
-  "macros": ["fakeram7_256x256"],
+  "macros": [
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tignish_spe.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_frame", "claimed": 512},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tignish_spe.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_frame",
+    "claimed": 512
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -30,8 +30,9 @@ Each bin passes through the same chain, one lane for the even bins and one for t
 Step enable and stalls
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Input registers load on ``fft_valid``. Their registered copy, the step enable, advances every
-datapath register and every SRAM access in the next cycle. A cycle without the step enable is a
+The input registers take the port values in every cycle, and ``fft_valid`` is registered beside
+them. That registered copy, the step enable, advances every datapath register and every SRAM
+access in the next cycle. A cycle without the step enable is a
 stall, in which no datapath register and no SRAM changes. A run with input gaps therefore produces
 the same trace and histogram contents as the same data without gaps. Outputs lag inputs by the
 pipeline depth counted in steps, so the last pairs of a stream leave the block only when later
@@ -369,8 +370,8 @@ reset. Datapath registers and SRAM contents are not.
 
 A core reset alone stops the engine, clears its status, drops ``trace_valid`` and ``hist_valid``, and
 leaves the APB registers as they were. A commit in flight completes after the core leaves reset,
-and the register block then issues a reload, a commit of the current register values, because the
-core's shadow registers return to their defaults. The engine waits for the next ``fft_start``.
+and the register block then issues a reload, a commit of the current register values with a
+quasi-peak restart, because the core's shadow registers return to their defaults. The engine waits for the next ``fft_start``.
 
 An APB reset alone returns the registers to their defaults, and the engine keeps running on its
 shadow copy. A commit waiting for its frame is withdrawn: its request falls one ``pclk`` cycle before

@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Runs the floorplan check on its two cases.
+
+floorplan_good.def is a reduced copy of a floorplan DEF of this design (the die, the bottom and top rows,
+the six SRAMs, two pins of each group and the channel blockages). floorplan_pin_moved.def is the same with
+hist_data[63] moved from the east end of the south edge into the FFT stream, which the check must refuse.
+Utilisation and scan chains need the whole design, so they are left to the check of a real build.
+"""
+
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+CHECKS = "outline,macros,keepouts,pins,layers"
+
+
+def run(case):
+    command = [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+               "--def", os.path.join(HERE, case), "--config", os.path.join(ROOT, "flow", "config.mk"), "--only", CHECKS]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    passed = failed = 0
+    status, output = run("floorplan_good.def")
+    if status == 0 and "FAIL" not in output:
+        passed += 1
+        print("ok: floorplan_good.def passes")
+    else:
+        failed += 1
+        print("not ok: floorplan_good.def should pass\n" + output)
+    status, output = run("floorplan_pin_moved.def")
+    refused = [line for line in output.splitlines() if line.startswith("FAIL pins: south edge")]
+    if status == 1 and refused:
+        passed += 1
+        print("ok: floorplan_pin_moved.def is refused: " + refused[0])
+    else:
+        failed += 1
+        print("not ok: floorplan_pin_moved.def should fail on the south pin order\n" + output)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
