@@ -1,0 +1,63 @@
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+asap7_liberty = $(foreach vt,$(2),$(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SRAM_LIBERTY := $(ASAP7_LIBS)/fakeram7_256x256.lib
+ASAP7_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(patsubst %VT,%,$(LAYOUT_VT)),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+
+# synthesis
+SYNTH_LIBERTY := $(call asap7_liberty,SS,$(SYNTH_VT)) $(SRAM_LIBERTY)
+SYNTH_ENV = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) \
+  SYNTH_LIBERTY='$(SYNTH_LIBERTY)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_RTL='$(RTL_FILES)'
+run_synthesis = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# layout: the ORFS stages run on laypnr from gatesyn's netlist; each do- step runs unconditionally, since the
+# content stamps of the top Makefile decide what is redone
+run_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+  WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
+
+# laypnr writes a database that only it reads, so every stage also leaves a DEF and a netlist
+write_def = ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl \
+  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+write_netlist = ODB_FILE=$(abspath $(1)) VERILOG_FILE=$(abspath $(2)) $(LAYPNR) -exit -no_init flow/write_netlist.tcl \
+  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# timing of a stage at the slow corner in func, from its own database
+run_place_timing = FLOW_HOME=$(FLOW_HOME) STAGE_ODB=$(abspath $(RESULTS))/3_place.odb REPORT_DIR=$(abspath $(BUILD)/place) \
+  LIBERTY='$(call asap7_liberty,SS,$(LAYOUT_VT)) $(SRAM_LIBERTY)' SDC=$(FUNC_SDC) \
+  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(BUILD)/place/timing.log 2>&1 \
+  || { tail -30 $(BUILD)/place/timing.log; exit 1; }
+
+# flow checks after global placement
+run_flow_checks = STAGE_ODB=$(abspath $(RESULTS))/3_3_place_gp.odb REPORT_DIR=$(abspath $(BUILD)/gplace) \
+  LIBERTY='$(call asap7_liberty,SS,$(LAYOUT_VT)) $(SRAM_LIBERTY)' SDC=$(FUNC_SDC) \
+  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/check_flow.tcl > $(BUILD)/gplace/checks.log 2>&1; \
+  status=$$?; grep -E '^check_flow' $(BUILD)/gplace/checks.log; \
+  test $$status -eq 0 || { tail -20 $(BUILD)/gplace/checks.log; echo "ci-flow: flow checks failed"; exit 1; }
+
+# picture of the placed design, drawn by KLayout from the DEF
+run_image = LEFS='$(ASAP7_LEFS)' DEF=$(abspath $(PLACE_DEF)) IMAGE=$(abspath doc/images/placed.png) \
+  $(PYTHON_EXE) flow/placed_image.py > $(BUILD)/place/image.log 2>&1 || { tail -20 $(BUILD)/place/image.log; exit 1; }
+
+# equivalence of the last netlist of ci-flow with the RTL; eqcheck refuses paths through links and inputs in its
+# own folder, so it runs in the real build folder with its inputs one folder below
+EQ_DIR = $(realpath $(BUILD))/equiv
+EQ_LIBERTY = $(call asap7_liberty,SS,$(LAYOUT_VT)) $(SRAM_LIBERTY)
+run_equivalence = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in \
+  && $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBERTY)) --ignore-assertions --remove-port scan_out \
+    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+  && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages \
+  && cd $(EQ_DIR) && $(PYTHON) $(abspath tools/eqcheck_inputs.py) --netlist $(abspath $(GPLACE_NETLIST)) \
+    --out-netlist in/net.v --job job.yaml --top $(TOP) --remove scan_out --clock clk_core --clock pclk \
+    --hold scan_en=0 $(addprefix --liberty ,$(EQ_LIBERTY)) --reference in/ref.v --hints in/stages --threads $(THREADS) \
+  && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log $(EQ_DIR)/ref.log; \
+  echo "eqcheck exit $$status"; test $$status -eq 0
