@@ -1,0 +1,52 @@
+export DESIGN_NAME = tignish_spe
+export PLATFORM = asap7
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# inputs; the synthesized netlist comes as SYNTH_NETLIST_FILES on the make line
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/tignish_spe.func.sdc
+# the SDC is sourced again after the clock tree, when SDC_FILE is no longer set
+export FUNC_SDC_FILE = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# corners and Vt
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export CORE_UTILIZATION_TARGET = 54
+export CORE_ASPECT_TARGET = 1.5
+export CORE_ASPECT_MIN = 1.4
+export CORE_ASPECT_MAX = 1.6
+export CORE_MARGIN_UM = 2.16
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pin_place.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# macro placement
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export SRAM_CHANNEL_UM = 15
+export SRAM_HALO_UM = 2
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# global placement and scan stitching
+export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_APB_CHAIN = 15
+export SCAN_ASYNC_INPUTS = rst_core_n presetn
+
+# repair before detailed placement
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl

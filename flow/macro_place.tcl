@@ -1,0 +1,68 @@
+# SRAM row along the north edge
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# the macros by wrapper instance name
+set sram {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![regexp {(?:^|[./])(u_[a-z0-9_]+)[./]u_macro$} [$inst getName] -> wrapper]} {
+    error "macro_place: macro [$inst getName] is not inside an SRAM wrapper"
+  }
+  dict set sram $wrapper $inst
+}
+set pairs {
+  {u_state_bank0 u_state_bank1}
+  {u_hist_set0_lo u_hist_set1_lo}
+  {u_hist_set0_hi u_hist_set1_hi}
+}
+if {[dict size $sram] != 2 * [llength $pairs]} {
+  error "macro_place: found [dict size $sram] SRAMs: [dict keys $sram]"
+}
+
+set master [[dict get $sram u_state_bank0] getMaster]
+set width [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
+set channel $::env(SRAM_CHANNEL_UM)
+set halo $::env(SRAM_HALO_UM)
+set row_width [expr {6 * $width + 3 * $channel + 4 * $halo}]
+
+# centred along the north edge, top edges flush with the core
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set grid 0.054
+set x [expr {round(($core_lx + ($core_ux - $core_lx - $row_width) / 2 + $halo) / $grid) * $grid}]
+set y [expr {$core_uy - $height}]
+
+# the western macro of a pair is mirrored, so both pin edges face the channel between them
+set channels {}
+foreach pair $pairs {
+  lassign $pair west east
+  place_macro -macro_name [[dict get $sram $west] getName] -location [list $x $y] -orientation MY -exact
+  set channel_lx [expr {$x + $width}]
+  set x [expr {$channel_lx + $channel}]
+  place_macro -macro_name [[dict get $sram $east] getName] -location [list $x $y] -orientation R0 -exact
+  lappend channels [list $channel_lx $x]
+  set x [expr {$x + $width + $halo}]
+  puts "macro_place: $west MY and $east R0, channel [format %.3f $channel_lx] to [format %.3f [lindex $channels end 1]]"
+}
+
+foreach inst [dict values $sram] {
+  $inst setPlacementStatus FIRM
+}
+
+proc micron_box {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap value $box { expr {round($value * $dbu)} }
+}
+
+# soft blockages keep global placement out of the channels, so their mouths stay free for the SRAM wiring;
+# repair buffers may still go there
+foreach pair $channels {
+  lassign $pair channel_lx channel_ux
+  set blockage [odb::dbBlockage_create $block {*}[micron_box [list $channel_lx $y $channel_ux $core_uy]]]
+  $blockage setSoft
+}

@@ -1,0 +1,39 @@
+# scan swap
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_en [[$block findBTerm scan_en] getNet]
+if {$scan_en eq "NULL"} {
+  error "scan_swap: port scan_en has no net"
+}
+
+# swapMaster takes only a master with the same pins, so each flop is rebuilt under its own name
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx1_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> vt]} continue
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  $inst rename "$name.plain"
+  set scan [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SE] connect $scan_en
+  # SI reads the flop's own QN until the chains are stitched, which keeps a tie net of thousands of loads out of placement
+  [$scan findITerm SI] connect [dict get $nets QN]
+  odb::dbInst_destroy $inst
+  incr swapped
+}
+
+set plain 0
+foreach inst [$block getInsts] {
+  if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr plain }
+}
+if {$plain} {
+  error "scan_swap: $plain flops have no scan twin"
+}
+puts "scan_swap: $swapped flops swapped to SDFHx1"

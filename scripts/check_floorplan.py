@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan and scan rules of the specification."""
+
+import argparse
+import os
+import re
+import sys
+
+SOUTH = [
+    ("FFT stream", ["fft_"]),
+    ("core clock and reset", ["clk_core", "rst_core_n"]),
+    ("trace stream", ["trace_"]),
+    ("histogram readout", ["hist_"]),
+]
+NORTH = [
+    ("APB clock and reset", ["pclk", "presetn"]),
+    ("APB", ["paddr", "psel", "penable", "pwrite", "pwdata", "pstrb", "pprot", "prdata", "pready", "pslverr"]),
+    ("interrupt", ["irq"]),
+    ("scan", ["scan_"]),
+]
+SRAM_ROW = [
+    ("u_state_bank0", "FN"), ("u_state_bank1", "N"),
+    ("u_hist_set0_lo", "FN"), ("u_hist_set1_lo", "N"),
+    ("u_hist_set0_hi", "FN"), ("u_hist_set1_hi", "N"),
+]
+SRAM_MASTER = "fakeram7_256x256"
+CHECKS = ["utilisation", "outline", "macros", "keepouts", "pins", "layers", "chains"]
+
+
+def read_config(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                    name = words[1]
+                elif len(words) >= 4 and words[0] == "SIZE" and name:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def statements(text):
+    return [part.strip() for part in text.split(";") if part.strip()]
+
+
+class Def:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+        self.die = [value / self.dbu for value in die]
+        self.rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
+        self.components = {}
+        for body in statements(self.section(text, "COMPONENTS")):
+            match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", body, re.S)
+            if match:
+                name, master, status, x, y, orient = match.groups()
+                self.components[self.unescape(name)] = (master, status, int(x) / self.dbu, int(y) / self.dbu, orient)
+            elif body.startswith("-"):
+                name, master = body.split()[1:3]
+                self.components[self.unescape(name)] = (master, "UNPLACED", None, None, None)
+        self.pins = {}
+        for body in statements(self.section(text, "PINS")):
+            if not body.startswith("-"):
+                continue
+            name = self.unescape(body.split()[1])
+            layer = re.search(r"\+\s*LAYER\s+(\S+)", body)
+            place = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)
+            use = re.search(r"\+\s*USE\s+(\S+)", body)
+            self.pins[name] = {
+                "layer": layer.group(1) if layer else None,
+                "xy": (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu) if place else None,
+                "use": use.group(1) if use else "SIGNAL",
+            }
+        self.blockages = []
+        for body in statements(self.section(text, "BLOCKAGES")):
+            match = re.match(r"-\s+PLACEMENT(.*?)RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", body, re.S)
+            if match:
+                box = [int(value) / self.dbu for value in match.groups()[1:]]
+                self.blockages.append(("SOFT" in match.group(1), box))
+        self.nets = {}
+        for body in statements(self.section(text, "NETS")):
+            if not body.startswith("-"):
+                continue
+            name = self.unescape(body.split()[1])
+            self.nets[name] = [(self.unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    @staticmethod
+    def unescape(name):
+        return name.replace("\\", "")
+
+
+class Checker:
+    def __init__(self, layout, config, sizes, floorplan):
+        self.layout = layout
+        self.config = config
+        self.sizes = sizes
+        self.floorplan = floorplan
+        self.failures = 0
+
+    def report(self, check, ok, text):
+        print("%s %s: %s" % ("PASS" if ok else "FAIL", check, text))
+        if not ok:
+            self.failures += 1
+
+    def setting(self, name):
+        if name not in self.config:
+            raise KeyError("the flow's settings lack %s" % name)
+        return self.config[name]
+
+    def core(self, layout):
+        boxes = []
+        for site, x, y, count_x, count_y, step_x, step_y in layout.rows:
+            width, height = self.sizes[site]
+            x0, y0 = int(x) / layout.dbu, int(y) / layout.dbu
+            x1 = x0 + (int(count_x) - 1) * int(step_x) / layout.dbu + width
+            y1 = y0 + (int(count_y) - 1) * int(step_y) / layout.dbu + height
+            boxes.append((x0, y0, x1, y1))
+        if not boxes:
+            raise ValueError("the DEF has no rows")
+        return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+    def macro_boxes(self, layout):
+        boxes = {}
+        for name, (master, status, x, y, orient) in layout.components.items():
+            if master != SRAM_MASTER:
+                continue
+            match = re.search(r"(?:^|[./])(u_[a-z0-9_]+)[./]u_macro$", name)
+            wrapper = match.group(1) if match else name
+            width, height = self.sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes[wrapper] = (x, y, x + width, y + height, orient, status)
+        return boxes
+
+    def check_utilisation(self):
+        layout = self.floorplan
+        core = self.core(layout)
+        area = 0.0
+        for master, status, x, y, orient in layout.components.values():
+            if re.match(r"(FILLER|DECAP)", master):
+                continue
+            width, height = self.sizes[master]
+            area += width * height
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        utilisation = 100.0 * area / core_area
+        target = float(self.setting("CORE_UTILIZATION_TARGET"))
+        self.report("utilisation", abs(utilisation - target) <= 2.0,
+                    "%.1f %% of the core at the floorplan (target %.0f +-2)" % (utilisation, target))
+
+    def check_outline(self):
+        core = self.core(self.layout)
+        width, height = core[2] - core[0], core[3] - core[1]
+        low, high = float(self.setting("CORE_ASPECT_MIN")), float(self.setting("CORE_ASPECT_MAX"))
+        self.report("outline", width > height and low <= width / height <= high,
+                    "core %.3f x %.3f um, aspect %.3f (long edge south, %.1f to %.1f)" % (width, height, width / height, low, high))
+
+    def check_macros(self):
+        core = self.core(self.layout)
+        boxes = self.macro_boxes(self.layout)
+        names = [name for name, _ in SRAM_ROW]
+        ordered = sorted(boxes, key=lambda name: boxes[name][0])
+        self.report("macros", ordered == names, "west to east: %s" % " ".join(ordered))
+        for name, orient in SRAM_ROW:
+            if name not in boxes:
+                self.report("macros", False, "%s is missing" % name)
+                continue
+            x0, y0, x1, y1, placed, status = boxes[name]
+            inside = x0 >= core[0] - 1e-6 and y0 >= core[1] - 1e-6 and x1 <= core[2] + 1e-6 and y1 <= core[3] + 1e-6
+            flush = abs(y1 - core[3]) < 1e-3
+            fixed = status in ("FIXED", "FIRM", "COVER")
+            self.report("macros", placed == orient and inside and flush and fixed,
+                        "%s %s (wanted %s), %s, %s the core, %s" % (
+                            name, placed, orient, status, "inside" if inside else "outside",
+                            "flush with its north edge" if flush else "%.3f um below its north edge" % (core[3] - y1)))
+        channel = float(self.setting("SRAM_CHANNEL_UM"))
+        for west, east in zip(names[0::2], names[1::2]):
+            if west in boxes and east in boxes:
+                gap = boxes[east][0] - boxes[west][2]
+                self.report("macros", abs(gap - channel) <= 0.5, "channel %s to %s %.3f um (%.1f)" % (west, east, gap, channel))
+
+    def check_keepouts(self):
+        boxes = self.macro_boxes(self.layout)
+        names = [name for name, _ in SRAM_ROW]
+        for west, east in zip(names[0::2], names[1::2]):
+            if west not in boxes or east not in boxes:
+                self.report("keepouts", False, "no channel between %s and %s" % (west, east))
+                continue
+            channel = (boxes[west][2], min(boxes[west][1], boxes[east][1]), boxes[east][0], max(boxes[west][3], boxes[east][3]))
+            covered = any(soft and box[0] <= channel[0] + 1e-3 and box[2] >= channel[2] - 1e-3
+                          and box[1] <= channel[1] + 1e-3 and box[3] >= channel[3] - 1e-3
+                          for soft, box in self.layout.blockages)
+            self.report("keepouts", covered, "soft blockage over the channel between %s and %s" % (west, east))
+        halo = float(self.setting("SRAM_HALO_UM"))
+        intruders = []
+        for name, (master, status, x, y, orient) in self.layout.components.items():
+            if master == SRAM_MASTER or x is None:
+                continue
+            width, height = self.sizes[master]
+            for x0, y0, x1, y1, _, _ in boxes.values():
+                if x < x1 + halo - 1e-3 and x + width > x0 - halo + 1e-3 and y < y1 + halo - 1e-3 and y + height > y0 - halo + 1e-3:
+                    intruders.append(name)
+        self.report("keepouts", not intruders, "%d cells inside the %.1f um halo of an SRAM%s" % (
+            len(intruders), halo, (": " + " ".join(intruders[:5])) if intruders else ""))
+
+    def check_pins(self):
+        die = self.layout.die
+        signal = {name: pin for name, pin in self.layout.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+        grouped = set()
+        for edge, groups, y_edge in (("south", SOUTH, die[1]), ("north", NORTH, die[3])):
+            spans = []
+            for label, prefixes in groups:
+                names = [name for name in signal if any(
+                    name == prefix or name.startswith(prefix) or re.sub(r"\[\d+\]$", "", name) == prefix for prefix in prefixes)]
+                grouped.update(names)
+                if not names:
+                    self.report("pins", False, "no %s pins" % label)
+                    continue
+                off_edge = [name for name in names if signal[name]["xy"] is None or abs(signal[name]["xy"][1] - y_edge) > 1.0]
+                self.report("pins", not off_edge, "%d %s pins on the %s edge%s" % (
+                    len(names), label, edge, (", not there: " + " ".join(off_edge[:5])) if off_edge else ""))
+                placed = [signal[name]["xy"][0] for name in names if signal[name]["xy"] is not None]
+                if placed:
+                    spans.append((label, min(placed), max(placed)))
+            ordered = all(first[2] < second[1] for first, second in zip(spans, spans[1:]))
+            self.report("pins", ordered, "%s edge west to east: %s" % (
+                edge, ", ".join("%s %.1f-%.1f" % span for span in spans)))
+        stray = sorted(set(signal) - grouped)
+        self.report("pins", not stray, "every pin in a group%s" % ((": not " + " ".join(stray[:5])) if stray else ""))
+
+    def check_layers(self):
+        top = self.setting("MAX_ROUTING_LAYER")
+        self.report("layers", top == "M7", "MAX_ROUTING_LAYER %s (M7)" % top)
+        high = [name for name, pin in self.layout.pins.items()
+                if pin["use"] not in ("POWER", "GROUND") and (pin["layer"] is None or int(pin["layer"][1:]) > 7)]
+        self.report("layers", not high, "signal pins on M1 to M7%s" % ((": not " + " ".join(high[:5])) if high else ""))
+
+    def check_chains(self):
+        count = int(self.setting("SCAN_CHAINS"))
+        loads = self.layout.nets
+        net_of = {}
+        for net, pins in self.layout.nets.items():
+            for inst, pin in pins:
+                net_of[(inst, pin)] = net
+        flops = {name for name, component in self.layout.components.items() if component[0].startswith("SDFH")}
+        on_chains = set()
+
+        # the scan input or output that a net reaches, through buffers and inverters that repair has added
+        def successors(net, chain):
+            found = []
+            queue = [net]
+            visited = set()
+            while queue:
+                current = queue.pop(0)
+                if current in visited:
+                    continue
+                visited.add(current)
+                for inst, pin in loads.get(current, []):
+                    if inst == "PIN" and pin == "scan_out[%d]" % chain:
+                        found.append(("out", None))
+                    elif pin == "SI" and inst in flops:
+                        found.append(("flop", inst))
+                    elif pin == "A" and re.match(r"(BUF|INV)", self.layout.components.get(inst, ("",))[0]):
+                        queue.append(net_of.get((inst, "Y")))
+            return found
+
+        for chain in range(count):
+            net = net_of.get(("PIN", "scan_in[%d]" % chain))
+            length = 0
+            ended = False
+            fault = ""
+            while net is not None:
+                found = successors(net, chain)
+                if len(found) != 1:
+                    fault = ", %d scan loads after %d flops" % (len(found), length) if found else ""
+                    break
+                kind, inst = found[0]
+                if kind == "out":
+                    ended = True
+                    break
+                if inst in on_chains:
+                    fault = ", loops back at %s" % inst
+                    break
+                length += 1
+                on_chains.add(inst)
+                net = net_of.get((inst, "QN"))
+            self.report("chains", ended and length > 0, "chain %d: scan_in[%d] through %d flops %s scan_out[%d]%s" % (
+                chain, chain, length, "to" if ended else "does not reach", chain, fault))
+        missing = len(flops - on_chains)
+        self.report("chains", missing == 0, "%d of %d scan flops on a chain" % (len(on_chains), len(flops)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", help="DEF of the floorplan stage, for utilisation (default: --def)")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--lef", action="append", help="LEF files (default: the platform's tech, cell and SRAM LEFs)")
+    parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = args.lef or [os.path.join(platform, name) for name in (
+        "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef")]
+    checks = args.only.split(",") if args.only else CHECKS
+    unknown = [name for name in checks if name not in CHECKS]
+    if unknown:
+        parser.error("unknown checks: %s" % " ".join(unknown))
+
+    layout = Def(args.layout)
+    floorplan = Def(args.floorplan_def) if args.floorplan_def else layout
+    checker = Checker(layout, read_config(args.config), read_lef_sizes(lefs), floorplan)
+    for name in checks:
+        try:
+            getattr(checker, "check_" + name)()
+        except (KeyError, ValueError, TypeError) as error:
+            checker.report(name, False, "could not run: %s" % error)
+    print("%s: %d failures" % ("FAIL" if checker.failures else "PASS", checker.failures))
+    return 1 if checker.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
