@@ -32,7 +32,8 @@ PLACE_DEF := $(BUILD)/place/$(TOP).def
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan gplace place ci-flow equiv early fpcheck image clean FORCE
+.PHONY: all synth floorplan gplace place ci-flow equiv early fpcheck image clean FORCE \
+  ci model-test function floorplan-cases
 all: place
 
 # content stamps: a stage is redone when the sha256 of its inputs and settings changes, whatever the dates
@@ -95,6 +96,20 @@ $(PLACE_DEF): $(BUILD)/place/inputs.sha256
 $(BUILD)/place/timing_summary.txt: $(PLACE_DEF) flow/report_timing.tcl $(FUNC_SDC)
 	$(run_place_timing)
 	@cat $@
+
+# continuous integration, the test command of the README
+ci:
+	scripts/run_ci.sh
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -v
+
+# sign-off's function checks: lock, design description, bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+
+floorplan-cases:
+	$(PYTHON) tests/cases/run_floorplan_cases.py
 
 # CI: through global placement, then the flow's own checks
 ci-flow: $(GPLACE_DEF)

@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# runs every CI step, even after a failure, and prints the count of each
+set -u
+cd "$(dirname "$0")/.."
+
+steps=(
+  "model-test"
+  "function"
+  "ci-flow"
+  "equiv"
+  "early"
+  "place"
+  "fpcheck"
+  "floorplan-cases"
+)
+
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+  echo "=== $step"
+  start=$(date +%s)
+  if make --no-print-directory "$step"; then
+    passed=$((passed + 1))
+    echo "=== $step passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    echo "=== $step FAILED in $(( $(date +%s) - start )) s"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
