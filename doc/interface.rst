@@ -196,7 +196,8 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 0 ``COMMIT_BUSY``
      - RO
      - 0
-     - a commit or reload is in flight
+     - a commit or reload is in flight. While the core is in reset it reads 1 only for a commit
+       already in flight, and the reload owed to the reset counts from the reset's end
    * -
      -
      - 1 ``CORE_RESET``
@@ -354,7 +355,10 @@ Requests that meet
    * - commit across a core reset
      - held; it loads at once after the core leaves reset, followed by a reload
    * - core reset with no commit in flight
-     - a reload of the current register values follows the reset; ``COMMIT_BUSY`` is 1 until it is done
+     - a reload of the current register values follows the reset; ``COMMIT_BUSY`` is 1 from the
+       reset's end until the reload is done. Configuration writes during the reset are performed
+       and carried by the reload. A reload is not sent while the registers hold values that a
+       commit would refuse, and the core then runs on its defaults
    * - commit across an APB reset
      - withdrawn; the core loads all of it or none of it, and the registers return to their defaults
    * - set swap during a drain
