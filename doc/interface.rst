@@ -184,7 +184,8 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 1 ``QP_RESTART``
      - W, RO
      - 0
-     - with ``COMMIT``: restart quasi-peak and take ``QP_SCALE`` into use; reads the flag in flight
+     - with ``COMMIT``: restart quasi-peak and take ``QP_SCALE`` into use; reads the flag in flight,
+       which is 1 during a reload
    * -
      -
      - 2 ``RESYNC``
@@ -203,7 +204,9 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 1 ``CORE_RESET``
      - RO
      - 1
-     - the core is in reset (synchronised)
+     - the core is in reset (synchronised). It follows the core and has no reset of its own, so
+       it reads 1 after an APB reset only while the core is in reset, and stays 1 for a few
+       ``pclk`` cycles after the core reset ends
    * -
      -
      - 2 ``LOCKED``

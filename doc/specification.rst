@@ -40,7 +40,7 @@ pairs push them out.
 
 The step enable register is replicated, one copy for each placement region (input and lanes,
 detectors and state banks, trace, histogram update, histogram drain and readout), and each copy
-drives the clock gates and SRAM enables of its region. Four kinds of register act in a stall:
+drives the clock gates and SRAM enables of its region. Five kinds of register act in a stall:
 
 * control registers with a synchronous reset, whose clock gate is also opened by the reset, so a
   reset inside an input gap takes effect;
@@ -48,7 +48,8 @@ drives the clock gates and SRAM enables of its region. Four kinds of register ac
 * ``trace_valid`` and ``trace_start``, loaded every cycle with the stage's valid AND the step
   enable, so each trace beat is presented for exactly one cycle;
 * the readout skid buffer, which runs on its own gate (push or pop), so a beat is taken by
-  ``hist_ready`` whether or not the cycle is a step.
+  ``hist_ready`` whether or not the cycle is a step;
+* the crossing registers and the commit handshake, which run on the ungated ``clk_core``.
 
 Frames and pair counting
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,7 +377,9 @@ quasi-peak restart, because the core's shadow registers return to their defaults
 An APB reset alone returns the registers to their defaults, and the engine keeps running on its
 shadow copy. A commit waiting for its frame is withdrawn: its request falls one ``pclk`` cycle before
 the configuration registers return to their defaults, and the core sees the fall within three
-``clk_core`` cycles, so the core loads either the whole commit or nothing.
+``clk_core`` cycles, so the core loads either the whole commit or nothing. The core drops, without
+acknowledging, a request that falls before it has loaded. ``presetn`` must be low for at least two
+``pclk`` cycles to be seen.
 
 Crossings
 ~~~~~~~~~
@@ -406,6 +409,96 @@ Crossings
 Each domain's reset state is synchronised into the other, so a reset of one side alone never reads
 as a request, an acknowledge or a status event. Crossing paths are bounded by one ``clk_core``
 period with ``set_max_delay -ignore_clock_latency``.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V and 100 C a scan flip-flop's clock-to-output is about 100 ps and its setup about
+35 ps. With 27 ps of setup uncertainty and 5% late derate on the data path (about 45 ps over a full
+stage), a stage has about 670 ps of logic and wire. Each squarer takes two stages, each 40 x 16
+quasi-peak multiply two, and each table look-up one. The histogram write path has one cycle from
+its read-data register through a 16-bit saturating add to the SRAM write pins. The SRAMs have only
+a typical timing view, so their arcs carry a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside the 904 ps cycle
+   * - FFT stream inputs
+     - 380 ps
+     - about 460 ps to the input registers, after uncertainty and setup
+   * - trace outputs
+     - 400 ps
+     - about 380 ps from the clock edge, after uncertainty
+   * - readout inputs and outputs
+     - 360 ps each way
+     - about 420 ps
+   * - APB (pclk, 10 ns)
+     - 4 ns each way
+     - about 5.7 ns
+
+The port registers sit next to their pins, so these budgets leave margin for the wire across the
+block. Budgets count from the mean clock arrival at the registers. The block is hardened as one flat
+level, so its own timing is its flat timing, and no budget is shared with a lower level.
+
+Floorplan
+---------
+
+The first synthesis gave 6,136 um2 of standard cells (scan flip-flops counted at their size) and
+16,511 um2 of SRAM. At 54% starting utilisation the core is 42,730 um2. The six SRAMs stand in one
+row along the north edge, three facing pairs of 33.25 x 84 um macros with a 15 um channel inside
+each pair and 2 um halos, so the row is 6 x 33.25 + 3 x 15 + 4 x 2 = 252.5 um wide. The core must be
+at least that wide, and an aspect of 1.5 gives 255.4 x 170.1 um. The logic band below the row is
+84 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair, west to east
+     - West macro (mirrored, MY)
+     - East macro (R0)
+   * - state banks
+     - ``u_state_bank0``
+     - ``u_state_bank1``
+   * - lo rows
+     - ``u_hist_set0_lo``
+     - ``u_hist_set1_lo``
+   * - hi rows
+     - ``u_hist_set0_hi``
+     - ``u_hist_set1_hi``
+
+The macros' pins are on one edge, so mirroring the western macro makes both pin edges face the
+channel. Soft blockages keep the placer out of the channels, whose mouths carry the SRAM wiring. The
+logic band follows the acquisition spine from west to east: FFT inputs and the power and log lanes,
+the detectors under the state banks, the trace registers at the middle of the south edge, the
+histogram merge and update under the histogram pairs, and the drain at the south-east corner. The
+APB registers and crossings sit at the north side of the band, reached from the north pins on
+upper layers over the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, west to east
+   * - south
+     - FFT stream, ``clk_core`` and ``rst_core_n``, trace stream, histogram readout
+   * - north
+     - ``pclk`` and ``presetn``, APB, ``irq``, scan
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 stripes that cross the
+SRAMs' M4 rails, M7 straps, and M8 and M9 straps that are the block's supply pins, sized for 3%
+static drop per rail with 4 mW per SRAM.
+
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the south edge. The SRAM clock pins hang on the register tree
+rather than on a tree of their own, so that the SRAMs and the registers around them are clocked
+together and hold into the SRAMs needs few buffers. Clock wires are estimated on M5, where they are
+routed. Each region's clock gate sits near its registers and is balanced with the ungated branches.
+Skew at the port registers stays within 30 ps, the specification's limit at ASAP7.
 
 Test
 ----

@@ -57,6 +57,9 @@ module spe_apb
   logic        write;
   logic        config_word;
   logic        commit_bit;
+  logic        address_error;
+  logic        busy_error;
+  logic        commit_error;
   logic        config_valid;
   logic        commit_busy;
   logic        commit_accept;
@@ -83,7 +86,11 @@ module spe_apb
   assign config_word = (word >= TRACE_FRAMES) & (word <= QP_METER);
   assign commit_bit = pwrite & (word == CTRL) & pstrb[0] & pwdata[0];
 
-  assign pslverr = access & ((word > PARAMS) | (commit_busy & pwrite & config_word) | (commit_bit & (commit_busy | ~config_valid)));
+  // error responses
+  assign address_error = word > PARAMS;
+  assign busy_error = commit_busy & pwrite & config_word;
+  assign commit_error = commit_bit & (commit_busy | ~config_valid);
+  assign pslverr = access & (address_error | busy_error | commit_error);
 
   // commit control
   assign config_valid = (config_p.trace_frames != 16'd0) & (config_p.hist_frames >= 16'(SHORTEST_WINDOW));
@@ -136,8 +143,8 @@ module spe_apb
 
   // reset ordering
   // an apb reset withdraws a waiting request one cycle before the configuration returns to its
-  // defaults, so the core loads all of a commit or none of it; reset_tail carries the second
-  // cycle when the synchronised reset lasts only one
+  // defaults, so the core loads all of a commit or none of it. reset_tail gives the second cycle
+  // when the synchronised reset lasts only one, and holds pready low with it.
   always_ff @(posedge pclk) begin
     reset_tail <= rst & commit_req_p;
   end

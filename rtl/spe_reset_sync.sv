@@ -6,7 +6,7 @@ module spe_reset_sync (
 
   logic first_stage;
 
-  // no asynchronous reset: the kit's scan flip-flops have none, so assertion also waits two edges
+  // assertion also passes both flip-flops, because the kit's scan flip-flops have no asynchronous reset
   always_ff @(posedge clk) begin
     first_stage <= ~rst_n_async;
     rst <= first_stage;

@@ -1,0 +1,85 @@
+Integration notes
+=================
+
+``tignish_spe`` sits behind the chip's single acquisition channel, between the FFT engine and the
+trace and histogram consumers, with its register block on the chip's APB. This page gives what chip
+integration needs beyond the ports and registers of the interface description.
+
+Clocks and resets
+-----------------
+
+``clk_core`` is the ADC's decimated complex rate, 1.10592 GHz, and must be the clock of the FFT
+engine's output registers and of the trace and readout receivers. ``pclk`` is the APB clock, 100 MHz
+and asynchronous. Both resets are asynchronous inputs, synchronised inside and applied
+synchronously, and each may be asserted alone. ``presetn`` must be low for at least two ``pclk``
+cycles. Each domain's reset takes effect two clock edges after its pin falls, so the clock must run
+during reset.
+
+Port timing
+-----------
+
+The block's port budgets count from the mean clock arrival at its port registers. The chip must meet
+them at its side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay allowed
+     - Output delay allowed
+   * - ``fft_*``
+     - clk_core
+     - 380 ps
+     - 
+   * - ``trace_*``
+     - clk_core
+     - 
+     - 400 ps
+   * - ``hist_*``
+     - clk_core
+     - 360 ps
+     - 360 ps
+   * - APB and ``irq``
+     - pclk
+     - 4 ns
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
+     - clk_core (chains 0 to 14), pclk (chain 15)
+     - 4 ns in ``shift``
+     - 4 ns in ``shift``
+
+Every port is timed with a BUFx4 driver and a 10 fF load.
+
+Bring-up
+--------
+
+After both resets, software writes the configuration registers and sets ``CTRL.COMMIT``. While the
+engine waits for its first ``fft_start`` the commit loads at once, so it completes before the FFT
+engine starts. The FFT engine may then start its stream. ``STATUS.LOCKED`` rises when the engine
+takes the first ``fft_start``. The first trace dump follows the first trace interval, and the first
+histogram drain the first window. The readout receiver must take 2,048 beats within each window to
+avoid ``HIST_OVERRUN``.
+
+Power
+-----
+
+The supply pins are the M8 and M9 straps of the block's own grid. The block was sized for a static
+drop of 3% per rail with 4 mW for each SRAM. The chip grid's own drop adds to the block's, so the
+chip must hold its drop at the block's straps to the share of the rail it keeps for itself.
+
+Test
+----
+
+Full scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by
+``clk_core`` and chain 15 by ``pclk``. The scan flip-flops have only an inverted output, so each
+chain inverts the data once per flip-flop. In shift ``scan_en`` is 1, both clocks run at 10 ns and both
+resets are held inactive. ``scan_en`` must be 0 in functional use.
+
+Views
+-----
+
+The hand-off views are the GDS, the LEF abstract, Liberty timing views at the slow and fast corners,
+the netlist, SPEF and the SDC of each mode. The SDC files are in ``constraints/``. The layout views
+need the routed database, and the ``Makefile`` does not build them yet. Timing figures that involve
+the SRAMs rest on their typical-only timing view and are estimates.
