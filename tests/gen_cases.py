@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from spe_model import (PAIRS, Config, Engine, antilog_magnitude, average_level,  # noqa: E402
-                       log2_level, power_level, to_average)
+                       log2_level, power_level, row_of, to_average)
 
 CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 tests/gen_cases.py"
@@ -19,7 +19,7 @@ DRAIN_BEATS = 128 * HIST_ROWS // 4
 
 # memory sizes of the testbench
 MAX_PATTERNS = 64
-MAX_FRAMES = 512
+MAX_FRAMES = 12544
 MAX_EVENTS = 512
 MAX_TRACE = 16384
 MAX_HIST = 16384
@@ -85,6 +85,7 @@ OP_IDLE = 13
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
+READY_HOLD_LAST = 3
 
 # flags of a core reset event
 RESET_IN_GAP = 1
@@ -97,6 +98,13 @@ DRAIN_LATE_MARGIN = 96
 
 # steps that a trace beat may take from its pair to the port, for the beats that must have left before a cut
 TRACE_LATENCY_MARGIN = 64
+
+# a quasi-peak scale at which a meter of 1 has a trace field of its own, 0x2200, apart from a meter of 0
+METER_ONE_SCALE = 0x6200
+
+# windows long enough for eight hits a frame to saturate a 16-bit counter, and to reach its top bit
+SATURATION_FRAMES = 8200
+TOP_BIT_FRAMES = 4100
 
 
 def coefficient(mantissa, shift):
@@ -132,6 +140,7 @@ class Frame:
     cut: bool = False
     dump: bool = False
     swap: bool = False
+    gap_after_start: bool = False
 
 
 @dataclass
@@ -285,7 +294,7 @@ class Run:
         schedule = [(0, READY_HIGH, 1.0)]
         for frame, pair, order, op, flags, arg, data, mask in sorted(self.events):
             if op == OP_READY:
-                probability = {READY_LOW: 0.0, READY_HIGH: 1.0}.get(flags, data / 256)
+                probability = {READY_LOW: 0.0, READY_HIGH: 1.0, READY_HOLD_LAST: 1.0}.get(flags, data / 256)
                 schedule.append((positions[frame] + pair, flags, probability))
         return schedule
 
@@ -306,6 +315,8 @@ class Run:
                 always_high = False
             if probability == 0:
                 continue
+            if mode == READY_HOLD_LAST and needed <= end - low:
+                return end, end - DRAIN_EARLY_MARGIN, end + DRAIN_LATE_MARGIN, False
             if needed <= probability * (end - low):
                 nominal = low + needed / probability
                 variance += needed * (1 - probability) / probability ** 2
@@ -423,7 +434,8 @@ class Run:
 
         frame_lines = []
         for frame in self.frames:
-            flags = (frame.start << 10) | (frame.dump << 9) | (frame.segment_start << 8) | (frame.swap << 7)
+            flags = (frame.start << 10) | (frame.dump << 9) | (frame.segment_start << 8) | (frame.swap << 7) | \
+                (frame.gap_after_start << 6)
             word = frame.pattern << 48 | frame.length << 32 | frame.extra_start << 16 | frame.exponent << 11 | flags
             frame_lines.append(f"{word:016x}")
 
@@ -568,8 +580,13 @@ def core_reset():
     # mid-traffic reset in a dump frame with a drain running, then a start in the first cycle after it
     plain_frames(run, 6, patterns)
     cut = run.frame(patterns[7], 6, cut=True)
+    # with no commit in flight COMMIT_BUSY stays low during the reset, and a configuration write is
+    # performed and carried by the reload
     run.idle((cut, 300), 4)
-    run.read((cut, 300), STATUS, CORE_IN_RESET, CORE_IN_RESET)
+    run.read((cut, 300), STATUS, CORE_IN_RESET, CORE_IN_RESET | COMMIT_BUSY)
+    run.write((cut, 300), AVG_SHIFT, 3)
+    run.read((cut, 300), STATUS, CORE_IN_RESET, CORE_IN_RESET | COMMIT_BUSY)
+    run.read_register((cut, 300), AVG_SHIFT)
     run.core_reset((cut, 300), 150, RESET_RELOAD_CHECK)
     fragment = run.frame(patterns[0], 9, length=37, modelled=False)
     run.sync((fragment + 1, 0))
@@ -748,7 +765,8 @@ def commit():
     run.configure((18, 40), trace_frames=15, hist_frames=40)
     run.commit((18, 40), loads=19)
     run.poll((19, 200), STATUS, 0, COMMIT_BUSY)
-    run.configure((40, 40), qp_charge=(45000, 9))
+    # a scale committed without a restart stays out of use through the interval frame
+    run.configure((40, 40), qp_charge=(45000, 9), qp_scale=0x4000)
     run.commit((40, 40), loads=41)
     run.poll((41, 200), STATUS, 0, COMMIT_BUSY)
     run.configure((62, 40), qp_discharge=(40000, 6), qp_meter=(60000, 7))
@@ -767,7 +785,7 @@ def backpressure():
     run.write((0, 0), IRQ_ENABLE, HIST_OVERRUN)
     run.forbid_irq((0, 0), True)
     run.sync((0, 0))
-    plain_frames(run, 37, patterns)
+    plain_frames(run, 47, patterns)
 
     # random readout while the first drain runs, then held low past the next swap
     run.ready((8, 0), READY_RANDOM, 0.6)
@@ -781,6 +799,20 @@ def backpressure():
     run.read((31, 300), STATUS, 0, HIST_OVERRUN)
     run.irq((31, 300), 0)
     run.forbid_irq((31, 300), True)
+
+    # while the swap waits for a drain that is still running, a stall empties the readout just before
+    # each frame's swap decision
+    for frame in range(27, 31):
+        run.frames[frame].gap_after_start = True
+
+    # the drain's last beat is held alone in the output register across the next due swap
+    run.ready((32, 0), READY_HOLD_LAST)
+    run.forbid_irq((38, 0), False)
+    run.ready((40, 100), READY_HIGH)
+    run.read((41, 300), STATUS, HIST_OVERRUN, HIST_OVERRUN)
+    run.write((41, 300), STATUS, HIST_OVERRUN)
+    run.read((41, 300), STATUS, 0, HIST_OVERRUN)
+    run.forbid_irq((41, 300), True)
     end = len(run.frames)
     run.read((end, 0), STATUS, LOCKED, START_ERROR | CONFIG_ERROR | HIST_OVERRUN | LOCKED)
     return run
@@ -916,6 +948,11 @@ def saturation():
     run.configure((8, 40), ref_level=0x6200, row_shift=9, avg_shift=1, qp_scale=0x0100)
     run.commit((8, 40), loads=9, flags=QP_RESTART)
     run.poll((9, 200), STATUS, 0, COMMIT_BUSY)
+
+    # meters of exactly 0 and 1, told apart in the trace only at a scale above 0x4000
+    run.configure((10, 40), qp_scale=METER_ONE_SCALE)
+    run.commit((10, 40), loads=11, flags=QP_RESTART)
+    run.poll((11, 200), STATUS, 0, COMMIT_BUSY)
     end = len(run.frames)
     run.read((end, 0), STATUS, LOCKED, ERROR_EVENTS | LOCKED)
     return run
@@ -935,12 +972,74 @@ def saturation_coverage(run):
     assert antilog_magnitude(max(levels), 0x0100) == (1 << 40) - 1
     assert antilog_magnitude(20000, 0xA000) == 0
     assert 0 in fields
+    meter_fields = [(beat >> (16 * n)) & 0xFFFF for beat in trace[-3 * PAIRS:] for n in (2, 5)]
+    assert METER_ONE_SCALE - 0x4000 in meter_fields and 0 in meter_fields, "no meter of 1 and of 0 in the last dumps"
     counters = [(beat >> (16 * n)) & 0xFFFF for beat in hist for n in range(4)]
     top = [(beat >> 48) & 0xFFFF for index, beat in enumerate(hist) if index % 16 == 15]
     bottom = [beat & 0xFFFF for index, beat in enumerate(hist) if index % 16 == 0]
     assert sum(top[:128]) == sum(counters[:4 * DRAIN_BEATS]), "first window does not clamp every hit to the top row"
     assert sum(bottom[128:256]) == sum(counters[4 * DRAIN_BEATS:8 * DRAIN_BEATS]), \
         "second window does not clamp every hit to the bottom row"
+
+
+def row_pair(row, ref_level, row_shift):
+    """An (I, Q) pair whose power at exponent 0 maps to row."""
+    def row_at(i, q):
+        return row_of(power_level(i, q, 0), ref_level, row_shift, HIST_ROWS)
+
+    low, high = 0, (1 << 17) - 1
+    while low < high:
+        middle = (low + high + 1) // 2
+        if row_at(middle, 0) <= row:
+            low = middle
+        else:
+            high = middle - 1
+    for q in range(low, -1, -1):
+        if row_at(low, q) == row:
+            return low, q
+    raise ValueError(f"no pair maps to row {row}")
+
+
+def hist_saturation():
+    run = Run("hist_saturation", 97)
+    ref_level, row_shift = 35 * 256, 7
+    pairs = {row: row_pair(row, ref_level, row_shift) for row in range(HIST_ROWS)}
+
+    # each lower column puts all eight hits on one row, which saturates, and each upper column
+    # seven on one row and one on the next, which stay below saturation
+    values = []
+    for pair in range(PAIRS):
+        column = pair // 4
+        row = column % HIST_ROWS
+        i0, q0 = pairs[row]
+        i1, q1 = pairs[(row + 1) % HIST_ROWS] if column >= HIST_ROWS and pair % 4 == 3 else pairs[row]
+        values.append((i0, -q0, -i1, q1))
+    pattern = run.pattern(values)
+    run.prologue(trace_frames=4096, hist_frames=SATURATION_FRAMES, ref_level=ref_level, row_shift=row_shift)
+    run.write((0, 0), IRQ_ENABLE, ERROR_EVENTS)
+    run.forbid_irq((0, 0), True)
+    run.sync((0, 0))
+    for n in range(SATURATION_FRAMES + TOP_BIT_FRAMES + 5):
+        run.frame(pattern, 0, segment_start=n == 0)
+
+    # set 0 saturates in the first window, set 1 reaches bit 15 in the second
+    run.configure((1, 40), hist_frames=TOP_BIT_FRAMES)
+    run.commit((1, 40), loads=2)
+    run.poll((2, 200), STATUS, 0, COMMIT_BUSY)
+    end = len(run.frames)
+    run.read((end, 0), STATUS, LOCKED | DRAIN_DONE, ERROR_EVENTS | LOCKED | DRAIN_DONE)
+    return run
+
+
+def hist_saturation_coverage(run):
+    """Set 0 drains saturated counters and ones just below, set 1 counters with bit 15 set."""
+    hist = [beat for segment in run.segments for beat in segment.hist]
+    assert len(hist) == 2 * DRAIN_BEATS
+    first = [(beat >> (16 * n)) & 0xFFFF for beat in hist[:DRAIN_BEATS] for n in range(4)]
+    second = [(beat >> (16 * n)) & 0xFFFF for beat in hist[DRAIN_BEATS:] for n in range(4)]
+    assert first.count(0xFFFF) == HIST_ROWS, "not every row saturates"
+    assert 7 * SATURATION_FRAMES in first and SATURATION_FRAMES in first
+    assert second.count(8 * TOP_BIT_FRAMES) == HIST_ROWS and 8 * TOP_BIT_FRAMES >= 1 << 15
 
 
 RUNS = {
@@ -952,6 +1051,7 @@ RUNS = {
     "start_error": start_error,
     "qp_decay": qp_decay,
     "saturation": saturation,
+    "hist_saturation": hist_saturation,
 }
 
 
@@ -961,6 +1061,8 @@ def main(names):
         trace, hist, pairs = run.write_files()
         if name == "saturation":
             saturation_coverage(run)
+        if name == "hist_saturation":
+            hist_saturation_coverage(run)
         if name == "qp_decay":
             qp_decay_coverage(run)
             print("qp_decay meter range at dumps:", ", ".join(f"{frame}: {low:#x}..{high:#x}"
