@@ -112,8 +112,14 @@ module spe_detector (
     average_mantissa_1 <= average_mantissa_in;
     restart_average_1 <= restart_peak_avg;
     magnitude_1 <= magnitude;
-    charge_1 <= charge_in;
-    meter_1 <= meter_in;
+    // a restart takes the input as the old state too, so an unwritten state word never reaches the products
+    if (restart_qp) begin
+      charge_1 <= magnitude;
+      meter_1 <= magnitude;
+    end else begin
+      charge_1 <= charge_in;
+      meter_1 <= meter_in;
+    end
     restart_qp_1 <= restart_qp;
     interval_1 <= interval;
   end
@@ -150,11 +156,7 @@ module spe_detector (
     charge_difference_2 <= charge_difference[39:0];
     // an equal magnitude gives a zero product, so the borrow alone decides the charge
     charge_rises_2 <= !charge_difference[40] && !restart_qp_1;
-    if (restart_qp_1) begin
-      charge_2 <= magnitude_1;
-    end else begin
-      charge_2 <= charge_1;
-    end
+    charge_2 <= charge_1;
     meter_2 <= meter_1;
     restart_qp_2 <= restart_qp_1;
     interval_2 <= interval_1;
@@ -271,11 +273,7 @@ module spe_detector (
     discharge_low_5 <= 48'(charge_4) * 48'(discharge_factor[7:0]);
     charge_5 <= charge_4;
     meter_gap_5 <= signed'({1'b0, charge_4}) - signed'({1'b0, meter_4});
-    if (restart_qp_4) begin
-      meter_5 <= charge_4;
-    end else begin
-      meter_5 <= meter_4;
-    end
+    meter_5 <= meter_4;
     restart_qp_5 <= restart_qp_4;
     interval_5 <= interval_4;
   end
