@@ -18,10 +18,14 @@ SYNTH_ENV = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYN
 run_synthesis = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
   || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 
+# laypnr's tree builder spends skew on the timing of data paths unless a bound is given, and port registers must
+# stay near the mean arrival; the other options of the stock call change nothing in it
+CTS_OPTIONS := -max_skew 30
+
 # layout: the ORFS stages run on laypnr from gatesyn's netlist; each do- step runs unconditionally, since the
 # content stamps of the top Makefile decide what is redone
-run_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
-  WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+run_orfs = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+  WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CTS_ARGS='$(CTS_OPTIONS)' \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS='$(DONT_USE)' \
   -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
@@ -61,3 +65,39 @@ run_equivalence = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in \
     --hold scan_en=0 $(addprefix --liberty ,$(EQ_LIBERTY)) --reference in/ref.v --hints in/stages --threads $(THREADS) \
   && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log $(EQ_DIR)/ref.log; \
   echo "eqcheck exit $$status"; test $$status -eq 0
+
+# simulation checks
+# poppy starts every register and memory unknown; each bench raises $error on a failure, which sets the exit
+# status, and prints its verdict last
+POPPY := poppy
+SIM_MODELS := tb/fakeram7_256x256.sv tb/clock_gate_cell.sv
+poppy_sim = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1
+sim_verdict = status=$$?; grep -E '^($(2)|$(3))' $(1); \
+  if test $$status -ne 0 || ! grep -q '^$(3) PASS' $(1); then tail -20 $(1); echo "$(1): failed"; exit 1; fi
+
+run_reset_sim = mkdir -p $(SIM_DIR) && $(poppy_sim) --top reset_sim_tb $(2) $(SIM_MODELS) tb/reset_sim_tb.sv +seed=1 \
+  > $(SIM_DIR)/reset_sim_$(1).log 2>&1; $(call sim_verdict,$(SIM_DIR)/reset_sim_$(1).log,reset_sim,RESET SIM)
+
+run_scan_sim = $(poppy_sim) --top scan_shift_tb $(SIM_NETLIST) $(SIM_CELLS) $(SIM_MODELS) tb/scan_shift_tb.sv \
+  +chains=$(SIM_DIR)/chains.hex +seed=1 > $(SIM_DIR)/scan_sim.log 2>&1; \
+  $(call sim_verdict,$(SIM_DIR)/scan_sim.log,scan_sim,SCAN SIM)
+
+# pin shapes of the merged GDS
+run_gds_pins = $(PYTHON_EXE) flow/gds_pins.py --gds $(abspath $(RESULTS))/6_final.gds \
+  --lyt $(abspath $(ORFS_WORK))/objects/asap7/$(TOP)/base/klayout.lyt --out $(abspath $(FINAL_GDS)) \
+  > $(BUILD)/final/gds_pins.log 2>&1 || { tail -20 $(BUILD)/final/gds_pins.log; exit 1; }
+
+# skew and insertion delay at the port registers and SRAM clock pins, in one session for each corner, on the
+# final parasitics
+run_clock_check = failed=0; for corner in SS FF; do \
+  CORNER=$$corner LIBERTY="$(call asap7_liberty,$${corner},$(LAYOUT_VT)) $(SRAM_LIBERTY)" \
+  STAGE_ODB=$(abspath $(RESULTS))/6_final.odb SPEF=$(abspath $(BUILD))/final/$(TOP).spef SDC=$(FUNC_SDC) \
+  RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl SKIP_PORTS='$(SKIP_PORTS)' $(CLOCK_LIMITS) \
+  $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/check_clocks.tcl > $(BUILD)/final/clocks_$$corner.log 2>&1 \
+  || { failed=1; tail -3 $(BUILD)/final/clocks_$$corner.log; }; grep '^check_clocks' $(BUILD)/final/clocks_$$corner.log; \
+  done; test $$failed -eq 0
+
+# picture of the routed design, drawn by KLayout from the GDS
+run_routed_image = QT_QPA_PLATFORM=offscreen SRAM_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+  GDS=$(abspath $(FINAL_GDS)) IMAGE=$(abspath doc/images/routed.png) $(PYTHON_EXE) flow/routed_image.py \
+  > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
