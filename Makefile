@@ -2,6 +2,9 @@ TOP := tignish_spe
 DESIGN_JSON ?= design.json
 BUILD := build/flow
 THREADS := 8
+# the layout steps run on a fixed set of cores, one for each thread, beside other work on the machine
+CPUS ?= 7-14
+PIN := taskset -c $(CPUS)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -25,16 +28,23 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 ORFS_WORK := $(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
 GPLACE_DEF := $(BUILD)/gplace/$(TOP).def
 GPLACE_NETLIST := $(BUILD)/gplace/$(TOP).v
 PLACE_DEF := $(BUILD)/place/$(TOP).def
+CTS_DEF := $(BUILD)/cts/$(TOP).def
+GRT_DEF := $(BUILD)/grt/$(TOP).def
+ROUTE_DEF := $(BUILD)/route/$(TOP).def
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan gplace place ci-flow equiv early fpcheck image clean FORCE \
+.PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check routed-image \
+  signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
   ci model-test function floorplan-cases
-all: place
+all: final
 
 # content stamps: a stage is redone when the sha256 of its inputs and settings changes, whatever the dates
 define stamp
@@ -97,6 +107,99 @@ $(BUILD)/place/timing_summary.txt: $(PLACE_DEF) flow/report_timing.tcl $(FUNC_SD
 	$(run_place_timing)
 	@cat $@
 
+# clock tree, with timing repaired against it
+cts: $(CTS_DEF)
+
+$(BUILD)/cts/inputs.sha256: $(PLACE_DEF) FORCE
+	$(call stamp,$@,$(BUILD)/place/inputs.sha256 flow/clock_tree.mk flow/cts_prepare.tcl flow/cts_repair.tcl,$(CTS_OPTIONS))
+
+$(CTS_DEF): $(BUILD)/cts/inputs.sha256
+	rm -f $@
+	$(run_orfs) do-4_1_cts do-4_cts
+	$(call write_def,$(RESULTS)/4_cts.odb,$@)
+
+# global route, with repair on its parasitics; detailed routing starts only from a route that the summary passes
+grt: $(BUILD)/grt/passed
+
+$(BUILD)/grt/inputs.sha256: $(CTS_DEF) FORCE
+	$(call stamp,$@,$(BUILD)/cts/inputs.sha256 flow/route.mk flow/grt_prepare.tcl flow/grt_report.tcl,)
+
+$(GRT_DEF): $(BUILD)/grt/inputs.sha256
+	rm -f $@ $(BUILD)/grt/summary.txt
+	$(run_orfs) do-5_1_grt
+	$(call write_def,$(RESULTS)/5_1_grt.odb,$@)
+	cp $(REPORTS)/grt_summary.txt $(BUILD)/grt/summary.txt
+
+$(BUILD)/grt/passed: $(GRT_DEF)
+	@cat $(BUILD)/grt/summary.txt
+	@grep -qx 'verdict pass' $(BUILD)/grt/summary.txt || { echo "grt: the global route is not fit for detailed routing"; exit 1; }
+	cp $(BUILD)/grt/summary.txt $@
+
+# detailed route and fill cells
+route: $(ROUTE_DEF)
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/grt/passed FORCE
+	$(call stamp,$@,$(BUILD)/grt/inputs.sha256,)
+
+$(ROUTE_DEF): $(BUILD)/route/inputs.sha256
+	rm -f $@
+	$(run_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(RESULTS)/5_route.odb,$@)
+
+# final database, netlist and parasitics, and the GDS merged with the cells' layouts
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(BUILD)/final/inputs.sha256: $(ROUTE_DEF) FORCE
+	$(call stamp,$@,$(BUILD)/route/inputs.sha256 flow/finish.mk flow/final_prepare.tcl,)
+
+$(FINAL_DEF): $(BUILD)/final/inputs.sha256
+	rm -f $@
+	$(run_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(RESULTS)/6_final.v $(BUILD)/final/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(BUILD)/final/$(TOP).spef
+	$(call write_def,$(RESULTS)/6_final.odb,$@)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_pins.py
+	rm -f $@
+	$(run_orfs) do-gds
+	$(run_gds_pins)
+
+# the project's own checks of the final layout
+# port registers within 30 ps of the registers' mean clock arrival, as the specification asks, and SRAM clock pins
+# too, since they hang on the register tree; insertion delay at most 350 ps
+CLOCK_LIMITS := PORT_SKEW_PS=30 SRAM_EARLY_PS=30 SRAM_LATE_PS=30 INSERTION_MAX_PS=350
+SKIP_PORTS := clk_core pclk rst_core_n presetn scan_en
+
+clock-check: $(FINAL_DEF)
+	$(run_clock_check)
+
+cell-check: $(FINAL_DEF)
+	$(PYTHON) scripts/check_cells.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	  --slvt-max-pct 25 --utilisation-pct 54 --utilisation-tolerance 1
+
+pin-check: $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) \
+	  --only outline,macros,pins,layers
+
+routed-image: doc/images/routed.png
+
+doc/images/routed.png: $(FINAL_GDS) flow/routed_image.py
+	$(run_routed_image)
+
+# sign-off: the whole flow to GDS, the sign-off command on every check, mode and corner, and the project's own
+# checks; every step runs, and the count of failed ones decides
+OWN_CHECKS := scan-sim reset-sim clock-check cell-check pin-check
+
+signoff-run: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	@failed=0; for step in signoff-run $(OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed"; else echo "=== $$step FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff: $$failed of $(words signoff-run $(OWN_CHECKS)) steps failed"; test $$failed -eq 0
+
 # continuous integration, the test command of the README
 ci:
 	scripts/run_ci.sh
@@ -131,4 +234,30 @@ doc/images/placed.png: $(PLACE_DEF) flow/placed_image.py
 	$(run_image)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/floorplan $(BUILD)/gplace $(BUILD)/place $(BUILD)/equiv
+	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/floorplan $(BUILD)/gplace $(BUILD)/place $(BUILD)/equiv \
+	  $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final
+
+# simulation checks on the RTL and a layout netlist, the final one once it exists, else the placed one:
+# a four-state reset simulation, and a scan shift through every chain
+SIM_DIR ?= build/sim
+SIM_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(GPLACE_NETLIST))
+SIM_THREADS ?= 4
+SIM_CELLS := $(SIM_DIR)/cells.v
+SIM_LIBERTY = $(call asap7_liberty,SS,$(LAYOUT_VT))
+
+.PHONY: reset-sim scan-sim
+
+# functional models of the standard cells, read from their Liberty views
+$(SIM_CELLS): $(FLOW_CONFIG)
+	mkdir -p $(SIM_DIR)
+	yosys -q -l $(SIM_DIR)/cells.log -p '$(foreach lib,$(SIM_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' >/dev/null
+
+reset-sim: $(SIM_CELLS)
+	@test -f "$(SIM_NETLIST)" || { echo "reset-sim: no netlist at '$(SIM_NETLIST)'"; exit 1; }
+	$(call run_reset_sim,rtl,$(RTL_FILES))
+	$(call run_reset_sim,netlist,$(SIM_NETLIST) $(SIM_CELLS))
+
+scan-sim: $(SIM_CELLS)
+	@test -f "$(SIM_NETLIST)" || { echo "scan-sim: no netlist at '$(SIM_NETLIST)'"; exit 1; }
+	$(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST) --chains 16 --out $(SIM_DIR)/chains.hex
+	$(run_scan_sim)

@@ -6,8 +6,8 @@ export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 # inputs; the synthesized netlist comes as SYNTH_NETLIST_FILES on the make line
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/tignish_spe.func.sdc
-# the SDC is sourced again after the clock tree, when SDC_FILE is no longer set
-export FUNC_SDC_FILE = $(SDC_FILE)
+# the SDC is read again after the clock tree, where SDC_FILE is no longer set
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/tignish_spe.func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
@@ -34,6 +34,7 @@ export MAX_ROUTING_LAYER = M7
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export SRAM_CHANNEL_UM = 15
 export SRAM_HALO_UM = 2
+export SRAM_MOUTH_UM = 5
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -50,3 +51,8 @@ export SCAN_ASYNC_INPUTS = rst_core_n presetn
 
 # repair before detailed placement
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# the stages after placement keep their settings in files of their own, so that a change there reruns only them
+include $(FLOW_DIR)/clock_tree.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/finish.mk

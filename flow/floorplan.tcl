@@ -54,12 +54,33 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+
+# the SRAMs stand flush with the north edge, and their pins must lie on the tracks of the pin layer, which start from
+# the die's origin on the same pitch as the pins from the SRAM's own; so the row count is the nearest that puts the
+# SRAM row's south edge on that pitch
+set margin $::env(CORE_MARGIN_UM)
+set pin_layer [[lindex [[lindex [[$sram findMTerm clk] getMPins] 0] getGeometry] 0] getTechLayer]
+set pitch [$pin_layer getPitch]
+set rows [expr {round($core_area / $core_width / $row_height)}]
+for {set step 0} {$step < 100} {incr step} {
+  set found ""
+  foreach candidate [list [expr {$rows + $step}] [expr {$rows - $step}]] {
+    set sram_y [expr {round(($margin + $candidate * $row_height) * $dbu) - [$sram getHeight]}]
+    if {$sram_y % $pitch == 0} {
+      set found $candidate
+      break
+    }
+  }
+  if {$found ne ""} break
+}
+if {$found eq ""} {
+  error "floorplan: no row count near $rows puts the SRAM pins on the [$pin_layer getName] tracks"
+}
+set core_height [expr {$found * $row_height}]
 if {$core_width < $row_width} {
   error "floorplan: core width $core_width um is under the SRAM row's $row_width um"
 }
 
-set margin $::env(CORE_MARGIN_UM)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
 

@@ -59,10 +59,11 @@ proc micron_box {box} {
   lmap value $box { expr {round($value * $dbu)} }
 }
 
-# soft blockages keep global placement out of the channels, so their mouths stay free for the SRAM wiring;
-# repair buffers may still go there
+# soft blockages keep global placement out of the channels and a strip below their mouths, where all the SRAM
+# wiring of a pair turns into the channel; repair buffers may still go there
+set mouth $::env(SRAM_MOUTH_UM)
 foreach pair $channels {
   lassign $pair channel_lx channel_ux
-  set blockage [odb::dbBlockage_create $block {*}[micron_box [list $channel_lx $y $channel_ux $core_uy]]]
+  set blockage [odb::dbBlockage_create $block {*}[micron_box [list $channel_lx [expr {$y - $mouth}] $channel_ux $core_uy]]]
   $blockage setSoft
 }

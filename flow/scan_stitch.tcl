@@ -284,4 +284,13 @@ foreach branch_group [tiles $sinks [expr {60 * $dbu}] 100000] {
 }
 puts "scan_stitch: scan_en drives [llength $sinks] pins through $branches branch and $leaves leaf buffers"
 
+# scan_en is constant in both modes, so repair sees no timing on it and would resize or rebuffer the tree at will;
+# its buffers and nets are kept as built
+lassign [fanout_through_repeaters $scan_en 0] sinks repeaters
+$scan_en setDoNotTouch 1
+foreach inst $repeaters {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+
 global_connect

@@ -67,5 +67,5 @@ reason = "register bits with no field read as 0 by the register map, so those pr
 
 [[allow]]
 what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pprot", "pwdata"]
-reason = "the registers are word-addressed, pprot is ignored, and pwdata bits above 20 and those of read-only fields have no register behind them"
+names = ["paddr[0]", "paddr[1]", "pprot", "pwdata", "pstrb[3]"]
+reason = "the registers are word-addressed, pprot is ignored, and pwdata bits above 20 and those of read-only fields have no register behind them, so no write reads the byte strobe of bits 31:24"

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Holds a layout's cells to the specification's Vt mix and starting utilisation."""
+
+import argparse
+import os
+import re
+import sys
+
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+
+
+def lef_sizes(paths):
+    """Sizes of the sites and masters of LEF files, and the names of the masters of class BLOCK."""
+    sizes = {}
+    blocks = set()
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                    name = words[1]
+                elif len(words) >= 2 and words[0] == "CLASS" and words[1] == "BLOCK" and name:
+                    blocks.add(name)
+                elif len(words) >= 4 and words[0] == "SIZE" and name:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes, blocks
+
+
+def read_def(path):
+    """Units, rows and (master, placed) components of a DEF; the nets are not read."""
+    rows = []
+    components = []
+    units = None
+    section = None
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                match = re.match(r"ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", line)
+                if match:
+                    rows.append(match.groups())
+                if line.startswith("COMPONENTS"):
+                    section = "components"
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if ";" in line:
+                words = statement.split()
+                if len(words) >= 3 and words[0] == "-":
+                    components.append((words[2], "UNPLACED" not in words))
+                statement = ""
+    if units is None or not rows or not components:
+        raise ValueError("%s has no units, rows or components" % path)
+    return units, rows, components
+
+
+def core_area(units, rows, sizes):
+    boxes = []
+    for site, x, y, count_x, count_y, step_x, step_y in rows:
+        width, height = sizes[site]
+        x0, y0 = int(x) / units, int(y) / units
+        boxes.append((x0, y0, x0 + (int(count_x) - 1) * int(step_x) / units + width,
+                      y0 + (int(count_y) - 1) * int(step_y) / units + height))
+    return (max(box[2] for box in boxes) - min(box[0] for box in boxes)) * \
+        (max(box[3] for box in boxes) - min(box[1] for box in boxes))
+
+
+def utilisation(path, sizes):
+    """Cells, taps and macros over the core, fill and decap aside, in percent."""
+    units, rows, components = read_def(path)
+    area = 0.0
+    for master, placed in components:
+        if re.match(r"^(FILLER|DECAP)", master):
+            continue
+        width, height = sizes[master]
+        area += width * height
+    return 100.0 * area / core_area(units, rows, sizes)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True, help="final DEF")
+    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan stage")
+    parser.add_argument("--slvt-max-pct", type=float, required=True)
+    parser.add_argument("--utilisation-pct", type=float, required=True, help="starting utilisation of the specification")
+    parser.add_argument("--utilisation-tolerance", type=float, required=True)
+    parser.add_argument("--lef", action="append", help="LEF files (default: the platform's cell and SRAM LEFs)")
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = args.lef or [os.path.join(platform, name) for name in (
+        "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef")]
+    sizes, blocks = lef_sizes(lefs)
+    failures = 0
+
+    def report(ok, text):
+        nonlocal failures
+        print("%s %s" % ("PASS" if ok else "FAIL", text))
+        failures += 0 if ok else 1
+
+    # Vt mix of the standard cells, physical-only cells aside
+    try:
+        _, _, components = read_def(args.layout)
+        counts = {"R": 0, "L": 0, "SL": 0}
+        unknown = []
+        for master, placed in components:
+            if PHYSICAL.match(master) or master in blocks:
+                continue
+            match = VT.search(master)
+            if match:
+                counts[match.group(1)] += 1
+            else:
+                unknown.append(master)
+        cells = sum(counts.values())
+        report(not unknown and cells > 0, "%d standard cells, %d of no known Vt%s" % (
+            cells, len(unknown), (": " + " ".join(sorted(set(unknown))[:5])) if unknown else ""))
+        share = 100.0 * counts["SL"] / max(cells, 1)
+        report(share <= args.slvt_max_pct, "SLVT on %.1f %% of the cells (at most %.0f %%); LVT %.1f %%, RVT %.1f %%" % (
+            share, args.slvt_max_pct, 100.0 * counts["L"] / max(cells, 1), 100.0 * counts["R"] / max(cells, 1)))
+    except (OSError, ValueError, KeyError) as error:
+        report(False, "Vt mix could not be counted: %s" % error)
+
+    # utilisation at the floorplan, against the specification, and after routing
+    try:
+        start = utilisation(args.floorplan_def, sizes)
+        report(abs(start - args.utilisation_pct) <= args.utilisation_tolerance,
+               "starting utilisation %.1f %% (%.0f +- %.1f)" % (start, args.utilisation_pct, args.utilisation_tolerance))
+        final = utilisation(args.layout, sizes)
+        print("utilisation after routing %.1f %%, %+.1f points since the floorplan" % (final, final - start))
+    except (OSError, ValueError, KeyError) as error:
+        report(False, "utilisation could not be computed: %s" % error)
+
+    print("%s: %d failures" % ("FAIL" if failures else "PASS", failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
