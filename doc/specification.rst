@@ -446,12 +446,15 @@ level, so its own timing is its flat timing, and no budget is shared with a lowe
 Floorplan
 ---------
 
-The first synthesis gave 6,136 um2 of standard cells (scan flip-flops counted at their size) and
-16,511 um2 of SRAM. At 54% starting utilisation the core is 42,730 um2. The six SRAMs stand in one
+Synthesis gives 6,170 um2 of standard cells, 6,750 um2 with the flip-flops counted at the size of
+their scan twins, and the six SRAMs take 16,758 um2 by their LEF outline. At 54% starting utilisation
+the core is about 43,530 um2. The six SRAMs stand in one
 row along the north edge, three facing pairs of 33.25 x 84 um macros with a 15 um channel inside
 each pair and 2 um halos, so the row is 6 x 33.25 + 3 x 15 + 4 x 2 = 252.5 um wide. The core must be
-at least that wide, and an aspect of 1.5 gives 255.4 x 170.1 um. The logic band below the row is
-84 um high.
+at least that wide, and an aspect of 1.5 gives about 255.5 x 170.4 um. The height is then rounded
+to the row count that puts the SRAM row's south edge on the M4 track pitch, since the macros' pins
+lie on that pitch from their own origin. The result is a core of 255.58 x 170.64 um (1.50:1) at
+53.9% starting utilisation by this count, and 54.3% with the tap cells. The logic band below the row is about 84 um high.
 
 .. list-table::
    :header-rows: 1
@@ -509,3 +512,9 @@ global placement. SDFH has only an inverted output, so chains invert. Clock gate
 their test enable on ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low, and the
 flow rewires them. In the ``func`` mode ``scan_en`` is held at 0, and in the ``shift`` mode at 1 with
 both resets inactive.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dafef73, after the first whole sign-off run. From then on an RTL change
+needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.

@@ -48,3 +48,53 @@ this table give the paths, the cause and the fix.
      - not run
      - 6,136 at synthesis (45,024 cells)
      - ``r02_placement_timing.rst``
+   * - R04
+     - dafef73
+     - four-state simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r04_four_state_restart.rst``
+   * - R05
+     - 637e28a
+     - clock tree
+     - +16.1
+     - 0
+     - +15.0 (margin)
+     - 
+     - 
+     - 2,264 hold buffers (was 10,537)
+     - ``r05_clock_tree.rst``
+   * - R06
+     - 637e28a
+     - global route
+     - +14.65
+     - 0
+     - +15.01
+     - 0 (was 2)
+     - 
+     - 
+     - ``r06_global_route.rst``
+   * - R07a
+     - before dafef73
+     - whole sign-off, stopped in gate-level simulation
+     - +24.4 (SS)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 
+     - ``r07_signoff_runs.rst``
+   * - R07b
+     - 637e28a
+     - whole sign-off, 27 checks pass
+     - +21.2 (SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 7,565 (56.1%)
+     - ``r07_signoff_runs.rst``

@@ -12,6 +12,8 @@ steps=(
   "place"
   "fpcheck"
   "floorplan-cases"
+  "reset-sim"
+  "scan-sim"
 )
 
 passed=0
