@@ -41,7 +41,7 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check routed-image \
+.PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check routed-image views \
   signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
   ci model-test function floorplan-cases
 all: final
@@ -186,6 +186,31 @@ routed-image: doc/images/routed.png
 doc/images/routed.png: $(FINAL_GDS) flow/routed_image.py
 	$(run_routed_image)
 
+# hand-off views, from the final database and the constraints of each mode
+VIEWS := $(BUILD)/views
+VIEWS_THREADS := 3
+MODE_SDCS := $(wildcard constraints/$(TOP).*.sdc)
+# the timing models are written from a copy of the func constraints without the boundary drive
+VIEWS_SDC := $(VIEWS)/work/$(TOP).func.model.sdc
+
+views: $(VIEWS)/README
+
+$(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl $(MODE_SDCS)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/final/$(TOP).v $(VIEWS)/$(TOP).v
+	cp $(BUILD)/final/$(TOP).spef $(VIEWS)/$(TOP).slow.spef
+	cp $(BUILD)/final/$(TOP).spef $(VIEWS)/$(TOP).fast.spef
+	cp $(MODE_SDCS) $(VIEWS)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
+	@if grep -n 'set_driving_cell' $(VIEWS_SDC); then echo "views: the model's constraints still set a driving cell"; exit 1; fi
+	$(call run_views,abstract)
+	$(call run_views,model,slow,SS)
+	$(call run_views,model,fast,FF)
+	$(call run_views,check)
+	@cat $@
+
 # sign-off: the whole flow to GDS, the sign-off command on every check, mode and corner, and the project's own
 # checks; every step runs, and the count of failed ones decides
 OWN_CHECKS := scan-sim reset-sim clock-check cell-check pin-check
@@ -235,7 +260,7 @@ doc/images/placed.png: $(PLACE_DEF) flow/placed_image.py
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/floorplan $(BUILD)/gplace $(BUILD)/place $(BUILD)/equiv \
-	  $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final
+	  $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/views
 
 # simulation checks on the RTL and a layout netlist, the final one once it exists, else the placed one:
 # a four-state reset simulation, and a scan shift through every chain
