@@ -80,6 +80,8 @@ Views
 -----
 
 The hand-off views are the GDS, the LEF abstract, Liberty timing views at the slow and fast corners,
-the netlist, SPEF and the SDC of each mode. The SDC files are in ``constraints/``. The layout views
-need the routed database, and the ``Makefile`` does not build them yet. Timing figures that involve
-the SRAMs rest on their typical-only timing view and are estimates.
+the netlist, SPEF and the SDC of each mode, built by ``make views`` from the routed database. Each
+timing model is written in a session with only its corner loaded, from the ``func`` constraints
+without the driving cell, and includes the block's 5% derates and the 10% on the SRAMs. Both SPEF
+files come from the one set of ASAP7 extraction rules. Timing figures that involve the SRAMs rest on
+their typical-only timing view, at both corners, and are estimates.
