@@ -98,3 +98,23 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,565 (56.1%)
      - ``r07_signoff_runs.rst``
+   * - R08
+     - 637e28a
+     - whole sign-off, SIGNOFF PASS
+     - +21.2 (SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 7,565 (56.1%)
+     - ``r08_signoff_pass.rst``
+   * - R09
+     - 1d3894b
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +21.2 (SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 7,565 (56.1%)
+     - ``r09_make_signoff_clean.rst``
