@@ -65,6 +65,8 @@ module tignish_spe
   logic               commit_req_c;
   logic               commit_ack_c;
   logic               core_reset_p;
+  logic               apb_reset_c;
+  logic               start_enable;
   logic               locked_p;
   logic [2:0]         event_p;
   logic [2:0]         event_c;
@@ -210,8 +212,6 @@ module tignish_spe
 
   assign event_c = {drain_done_event, overrun_event, start_error};
 
-  // the core side needs no view of the apb reset: the crossing already withdraws the request with it
-  /* verilator lint_off PINCONNECTEMPTY */
   spe_cdc u_cdc (
     .clk_core     (clk_core),
     .rst_core     (rst_core),
@@ -226,9 +226,8 @@ module tignish_spe
     .locked_c     (locked),
     .locked_p     (locked_p),
     .core_reset_p (core_reset_p),
-    .apb_reset_c  ()
+    .apb_reset_c  (apb_reset_c)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // input, step enables and frame control
   spe_input u_input (
@@ -238,6 +237,7 @@ module tignish_spe
     .scan_en       (scan_en),
     .fft_valid     (fft_valid),
     .fft_start     (fft_start),
+    .start_enable  (start_enable),
     .fft_exponent  (fft_exponent),
     .fft_i0        (fft_i0),
     .fft_q0        (fft_q0),
@@ -279,6 +279,8 @@ module tignish_spe
     .commit_resync_p     (commit_resync_p),
     .commit_ack_c        (commit_ack_c),
     .drain_busy          (drain_busy),
+    .apb_reset_c         (apb_reset_c),
+    .start_enable        (start_enable),
     .shadow              (shadow),
     .frame_first         (frame_first),
     .frame_dump          (frame_dump),
