@@ -26,6 +26,7 @@ module spe_apb
   output logic              commit_resync_p,
   input  logic              commit_ack_p,
   input  logic              core_reset_p,
+  input  logic              reload_wait_p,
   input  logic              locked_p,
   input  logic [2:0]        event_p
 );
@@ -64,12 +65,14 @@ module spe_apb
   logic        commit_busy;
   logic        commit_accept;
   logic        commit_refuse;
+  logic        reload_wanted;
   logic        reload_start;
+  logic        reload_blocked;
+  logic        reload_blocked_seen;
   logic        commit_start;
   logic        config_reset;
   logic        handshake_busy;
   logic        ack_seen;
-  logic        reload_owed;
   logic [3:0]  status_flags;
   logic [3:0]  status_set;
   logic [3:0]  status_clear;
@@ -94,11 +97,13 @@ module spe_apb
 
   // commit control
   assign config_valid = (config_p.trace_frames != 16'd0) & (config_p.hist_frames >= 16'(SHORTEST_WINDOW));
-  assign commit_busy = handshake_busy | (reload_owed & ~core_reset_p);
+  assign reload_wanted = reload_wait_p & ~core_reset_p;
+  assign commit_busy = handshake_busy | (reload_wanted & config_valid);
   assign commit_accept = access & commit_bit & ~commit_busy & config_valid;
   assign commit_refuse = access & commit_bit & ~commit_busy & ~config_valid;
-  assign reload_start = reload_owed & ~core_reset_p & ~handshake_busy;
-  assign commit_start = commit_accept | (reload_start & config_valid);
+  assign reload_start = reload_wanted & ~handshake_busy & config_valid;
+  assign reload_blocked = reload_wanted & ~handshake_busy & ~config_valid;
+  assign commit_start = commit_accept | reload_start;
   assign config_write = write & ~commit_busy;
 
   // four-phase request: wait for the acknowledge to be low, raise the request, drop it on the
@@ -129,15 +134,14 @@ module spe_apb
     end
   end
 
-  // a core reset returns the shadow registers to their defaults, so the register values are
-  // committed again as a reload once the core is out of reset
+  // a core reset returns the shadow registers to their defaults, and the core then waits for a commit:
+  // the register values are sent as a reload while it waits, unless a commit in flight has loaded since.
+  // Values that a commit would refuse are not sent, and CONFIG_ERROR is raised once for them.
   always_ff @(posedge pclk) begin
     if (rst) begin
-      reload_owed <= 1'b0;
-    end else if (core_reset_p) begin
-      reload_owed <= 1'b1;
-    end else if (reload_start) begin
-      reload_owed <= 1'b0;
+      reload_blocked_seen <= 1'b0;
+    end else begin
+      reload_blocked_seen <= reload_blocked;
     end
   end
 
@@ -203,7 +207,7 @@ module spe_apb
   end
 
   // status and interrupt
-  assign status_set = {event_p[2], commit_refuse | (reload_start & ~config_valid), event_p[1], event_p[0]};
+  assign status_set = {event_p[2], commit_refuse | (reload_blocked & ~reload_blocked_seen), event_p[1], event_p[0]};
   assign status_clear = (write && word == STATUS && pstrb[1]) ? pwdata[11:8] : 4'd0;
   assign start_errors_base = status_clear[0] ? 8'd0 : start_errors;
 

@@ -12,6 +12,8 @@ module spe_cdc (
   input  logic       locked_c,
   output logic       locked_p,
   output logic       core_reset_p,
+  input  logic       reload_wait_c,
+  output logic       reload_wait_p,
   output logic       apb_reset_c
 );
 
@@ -69,6 +71,13 @@ module spe_cdc (
     .rst (1'b0),
     .d   (core_reset_p),
     .q   (core_reset_seen)
+  );
+
+  spe_sync u_reload_wait_sync (
+    .clk (pclk),
+    .rst (1'b0),
+    .d   (reload_wait_c),
+    .q   (reload_wait_p)
   );
 
   spe_sync u_locked_sync (

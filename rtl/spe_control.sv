@@ -19,7 +19,7 @@ module spe_control
   output logic        commit_ack_c,
   input  logic        drain_busy,
   input  logic        apb_reset_c,
-  output logic        start_enable,
+  output logic        reload_wait,
   output spe_config_t shadow,
   output logic        frame_first,
   output logic        frame_dump,
@@ -72,7 +72,6 @@ module spe_control
   logic          dump;
   logic          due;
   logic          swap;
-  logic          reload_wait;
 
   // commit handshake
   assign load_now = commit_resync | ~locked;
@@ -156,9 +155,9 @@ module spe_control
     end
   end
 
-  // after a core reset the shadow registers hold their defaults until the register block's reload has
-  // loaded, so fft_start is ignored until a commit loads. While the register block is in reset its
-  // registers hold the same defaults and no reload can come, so its reset ends the wait too.
+  // after a core reset the shadow registers hold their defaults, so fft_start is ignored until a commit
+  // loads; the register block sends the current values as a reload while it sees this flag. During its
+  // own reset its registers hold the same defaults, and no reload can come, so that ends the wait too.
   always_ff @(posedge clk) begin
     if (rst) begin
       reload_wait <= 1'b1;
@@ -166,8 +165,6 @@ module spe_control
       reload_wait <= 1'b0;
     end
   end
-
-  assign start_enable = ~reload_wait;
 
   // a resync acts as a core reset of the engine for one cycle
   always_ff @(posedge clk) begin

@@ -7,7 +7,7 @@ module spe_input
   input  logic               scan_en,
   input  logic               fft_valid,
   input  logic               fft_start,
-  input  logic               start_enable,
+  input  logic               reload_wait,
   input  logic [4:0]         fft_exponent,
   input  logic signed [17:0] fft_i0,
   input  logic signed [17:0] fft_q0,
@@ -83,7 +83,7 @@ module spe_input
     .gated_clk   (control_clk)
   );
 
-  assign accept = pair_start & start_enable & (~locked | (pair_count == '0));
+  assign accept = pair_start & ~reload_wait & (~locked | (pair_count == '0));
   assign misplaced_start = pair_start & locked & (pair_count != '0);
   assign frame_start = accept | (locked & (pair_count == '0));
 

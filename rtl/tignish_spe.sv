@@ -66,7 +66,8 @@ module tignish_spe
   logic               commit_ack_c;
   logic               core_reset_p;
   logic               apb_reset_c;
-  logic               start_enable;
+  logic               reload_wait;
+  logic               reload_wait_p;
   logic               locked_p;
   logic [2:0]         event_p;
   logic [2:0]         event_c;
@@ -206,6 +207,7 @@ module tignish_spe
     .commit_resync_p     (commit_resync_p),
     .commit_ack_p        (commit_ack_p),
     .core_reset_p        (core_reset_p),
+    .reload_wait_p       (reload_wait_p),
     .locked_p            (locked_p),
     .event_p             (event_p)
   );
@@ -213,20 +215,22 @@ module tignish_spe
   assign event_c = {drain_done_event, overrun_event, start_error};
 
   spe_cdc u_cdc (
-    .clk_core     (clk_core),
-    .rst_core     (rst_core),
-    .pclk         (pclk),
-    .rst_apb      (rst_apb),
-    .commit_req_p (commit_req_p),
-    .commit_ack_p (commit_ack_p),
-    .commit_req_c (commit_req_c),
-    .commit_ack_c (commit_ack_c),
-    .event_c      (event_c),
-    .event_p      (event_p),
-    .locked_c     (locked),
-    .locked_p     (locked_p),
-    .core_reset_p (core_reset_p),
-    .apb_reset_c  (apb_reset_c)
+    .clk_core      (clk_core),
+    .rst_core      (rst_core),
+    .pclk          (pclk),
+    .rst_apb       (rst_apb),
+    .commit_req_p  (commit_req_p),
+    .commit_ack_p  (commit_ack_p),
+    .commit_req_c  (commit_req_c),
+    .commit_ack_c  (commit_ack_c),
+    .event_c       (event_c),
+    .event_p       (event_p),
+    .locked_c      (locked),
+    .locked_p      (locked_p),
+    .core_reset_p  (core_reset_p),
+    .reload_wait_c (reload_wait),
+    .reload_wait_p (reload_wait_p),
+    .apb_reset_c   (apb_reset_c)
   );
 
   // input, step enables and frame control
@@ -237,7 +241,7 @@ module tignish_spe
     .scan_en       (scan_en),
     .fft_valid     (fft_valid),
     .fft_start     (fft_start),
-    .start_enable  (start_enable),
+    .reload_wait   (reload_wait),
     .fft_exponent  (fft_exponent),
     .fft_i0        (fft_i0),
     .fft_q0        (fft_q0),
@@ -280,7 +284,7 @@ module tignish_spe
     .commit_ack_c        (commit_ack_c),
     .drain_busy          (drain_busy),
     .apb_reset_c         (apb_reset_c),
-    .start_enable        (start_enable),
+    .reload_wait         (reload_wait),
     .shadow              (shadow),
     .frame_first         (frame_first),
     .frame_dump          (frame_dump),
