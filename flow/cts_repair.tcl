@@ -77,6 +77,27 @@ proc target_error {pin corners means} {
   return $error
 }
 
+# a register clocked from a net, down the tree through its buffers, inverters and clock gates
+proc register_below {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} { return "[$inst getName]/CLK" }
+    if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} { lappend buffers $inst }
+  }
+  foreach inst $buffers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set found [register_below [$iterm getNet]]
+        if {$found ne ""} { return $found }
+      }
+    }
+  }
+  return ""
+}
+
 proc add_clock_buffer {name master input output x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -92,7 +113,8 @@ proc add_clock_buffer {name master input output x y} {
 # the tree and, being mostly wire delay, would not scale between corners as the registers' clock does; so each pin
 # gets two buffers of its own, one at the mouth of the channel on a net of the register tree near it, and one beside
 # the pin, with the long wire between them; the net and the size of the second buffer are chosen so that the SRAM
-# is clocked closest to the registers' mean arrival at both corners
+# is clocked closest to the registers' mean arrival at both corners. The mouth buffer also loads the feeding net, which
+# delays every register below it: on a net with a small driver that was 45 ps, so the choice counts that delay too
 set sizes $::env(SRAM_CLOCK_BUFFERS)
 set candidates 12
 dict for {name source_name} $::sram_clock_nets {
@@ -127,20 +149,35 @@ dict for {name source_name} $::sram_clock_nets {
 
   # the feeding net first, at the largest size, then the size of the buffer at the pin
   set input [$mouth findITerm A]
+  $input disconnect
+  estimate_parasitics -placement
+  set unloaded {}
+  foreach entry $nearest {
+    set register [register_below [lindex $entry 0]]
+    if {$register eq ""} {
+      error "cts_repair: no register below [[lindex $entry 0] getName]"
+    }
+    lappend unloaded [list $register [lmap corner $corners { arrival $register $corner }]]
+  }
   set chosen ""
   set chosen_error 0
-  foreach entry $nearest {
+  foreach entry $nearest below $unloaded {
     set net [lindex $entry 0]
-    $input disconnect
     $input connect $net
     estimate_parasitics -placement
-    set error [target_error "$name/clk" $corners $means]
+    lassign $below register before
+    set delay 0
+    foreach corner $corners early $before {
+      set delay [expr {$delay + abs([arrival $register $corner] - $early)}]
+    }
+    set error [expr {[target_error "$name/clk" $corners $means] + $delay}]
     if {$chosen eq "" || $error < $chosen_error} {
       set chosen $net
       set chosen_error $error
+      set chosen_delay $delay
     }
+    $input disconnect
   }
-  $input disconnect
   $input connect $chosen
   set chosen_size ""
   foreach size $sizes {
@@ -155,7 +192,7 @@ dict for {name source_name} $::sram_clock_nets {
   $head swapMaster [[ord::get_db] findMaster $chosen_size]
   estimate_parasitics -placement
   set offsets [lmap corner $corners mean $means { format "%s %+.1f ps" $corner [expr {[arrival "$name/clk" $corner] - $mean}] }]
-  puts "cts_repair: $name/clk from [$chosen getName] through [lindex $sizes end] and $chosen_size, from the mean: [join $offsets {, }]"
+  puts "cts_repair: $name/clk from [$chosen getName] through [lindex $sizes end] and $chosen_size, from the mean: [join $offsets {, }]; registers below delayed [format %.1f [expr {$chosen_delay / [llength $corners]}]] ps"
 }
 detailed_placement
 

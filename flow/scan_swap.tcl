@@ -11,14 +11,14 @@ if {$scan_en eq "NULL"} {
 # swapMaster takes only a master with the same pins, so each flop is rebuilt under its own name
 set swapped 0
 foreach inst [$block getInsts] {
-  if {![regexp {^DFFHQNx1_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> vt]} continue
+  if {![regexp {^DFFHQNx(1|2|3)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> drive vt]} continue
   set name [$inst getName]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
   $inst rename "$name.plain"
-  set scan [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_$vt] $name]
+  set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   dict for {pin net} $nets {
     [$scan findITerm $pin] connect $net
   }
@@ -29,11 +29,13 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-set plain 0
+set plain {}
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr plain }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFF} $master]} { dict incr plain $master }
 }
-if {$plain} {
-  error "scan_swap: $plain flops have no scan twin"
+if {[dict size $plain]} {
+  error "scan_swap: flops without a scan twin: $plain"
 }
-puts "scan_swap: $swapped flops swapped to SDFHx1"
+puts "scan_swap: $swapped flops swapped to SDFH"
+
