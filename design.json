@@ -67,7 +67,9 @@
       "+test=backpressure",
       "+test=start_error",
       "+test=qp_decay",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=readout_gaps +seed=3",
+      "+test=readout_gaps +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

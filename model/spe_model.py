@@ -215,6 +215,7 @@ class Engine:
         self.state = [None] * BINS
         self.sets = [[None] * (COLUMNS * hist_rows), [None] * (COLUMNS * hist_rows)]
         self.qp_scale = None
+        self.reload_pending = False
         self._relock()
 
     def _relock(self):
@@ -228,9 +229,14 @@ class Engine:
         self.draining = False
 
     def reset(self):
-        """Core reset: back to waiting for start, shadow to defaults."""
+        """Core reset: back to waiting for start, shadow to defaults, fft_start ignored until a reload loads."""
         self.shadow = Config()
+        self.reload_pending = True
         self._relock()
+
+    def reload_withdrawn(self):
+        """Register block reset before the reload loaded: the wait ends, and the engine runs on the defaults."""
+        self.reload_pending = False
 
     def resync(self):
         """RESYNC commit: as a core reset, but the shadow configuration is kept."""
@@ -247,11 +253,14 @@ class Engine:
             raise ValueError(f"exponent {exponent} is not 0 to 31")
         if qp_restart and commit is None:
             raise ValueError("a quasi-peak restart comes only with a commit")
+        if self.reload_pending and commit is None:
+            raise ValueError("after a core reset the engine ignores fft_start until the reload has loaded")
 
         # configuration load
         if commit is not None:
             commit.validate(self.hist_rows)
             self.shadow = replace(commit)
+            self.reload_pending = False
         config = self.shadow
         rows = self.hist_rows
         number = self.frame_counter

@@ -466,7 +466,7 @@ class TraceTest(unittest.TestCase):
         engine.frame(*steady_frame(100), 0, commit=Config(trace_frames=2))
         engine.reset()
         self.assertEqual(engine.shadow, Config())
-        out = engine.frame(*steady_frame(100), 0)
+        out = engine.frame(*steady_frame(100), 0, commit=Config(), qp_restart=True)
         self.assertEqual((out["frame"], out["dump"]), (0, False))
         self.assertTrue(engine.frame(*steady_frame(100), 0)["dump"])
         engine.frame(*steady_frame(100), 0, commit=Config(trace_frames=2, qp_scale=0x5000))
@@ -475,6 +475,36 @@ class TraceTest(unittest.TestCase):
         outputs = [engine.frame(*steady_frame(100), 0) for _ in range(3)]
         self.assertEqual([out["dump"] for out in outputs], [False, False, True])
         self.assertEqual(engine.qp_scale, 0x5000)
+
+    def test_no_frame_before_the_reload(self):
+        engine = Engine()
+        engine.frame(*steady_frame(100), 0, commit=Config(trace_frames=100, qp_scale=0x3000))
+        engine.reset()
+        # fft_start before the reload is ignored, so the model refuses a frame without it
+        with self.assertRaises(ValueError):
+            engine.frame(*steady_frame(100), 0)
+        out = engine.frame(*steady_frame(100), 0, commit=Config(trace_frames=100, qp_scale=0x3000), qp_restart=True)
+        self.assertEqual(out["frame"], 0)
+        self.assertEqual((engine.qp_scale, engine.next_dump), (0x3000, 100))
+        # a register block reset before the reload ends the wait on the defaults
+        engine.reset()
+        engine.reload_withdrawn()
+        engine.frame(*steady_frame(100), 0)
+        self.assertEqual((engine.qp_scale, engine.next_dump), (0x4000, 1))
+
+    def test_restart_dump_converts_with_the_old_scale(self):
+        # one-frame interval, a steady tone, and a quasi-peak restart with a new scale in a dump frame:
+        # the dump reads states built in the old scale and must convert them with it
+        engine = Engine(config=Config(trace_frames=1, qp_scale=0x2800))
+        inputs = steady_frame(100000)
+        level = power_level(100000, 0, 5)
+        for _ in range(3):
+            engine.frame(*inputs, 5)
+        out = engine.frame(*inputs, 5, commit=Config(trace_frames=1, qp_scale=0x3800), qp_restart=True)
+        self.assertTrue(out["dump"])
+        self.assertLessEqual(abs(fields(out["trace"][0])[2] - level), 2)
+        out = engine.frame(*inputs, 5)
+        self.assertLessEqual(abs(fields(out["trace"][0])[2] - level), 2)
 
 
 if __name__ == "__main__":
