@@ -92,13 +92,65 @@ by their ``+test`` argument. Model tests are in ``model/test_spe_model.py``.
        follows the last copy.
      - ``commit`` (coefficient change mid-run against the model)
    * - R12
-     - At bring-up software commits before any frame arrives, and the commit never completes.
+     - At bring-up software commits before any frame arrives, and the commit never completes,
+       because the acknowledge waits for lane copies that only frame tags load.
      - minor
-     - While the engine waits for its first ``fft_start`` the shadow registers load at once.
-     - ``commit`` (a commit before the first frame)
+     - While the engine waits for ``fft_start`` the shadow registers load and the commit is
+       acknowledged at once. The lane copies load from the shadow registers with frame 0.
+     - ``commit`` and the start of every run (a commit, then ``COMMIT_BUSY`` low, before the first
+       ``fft_start``)
    * - R13
      - The kit's SRAM model ORs each write into the word, so a drain's zero write keeps the counts.
      - minor
      - The project's own behavioural model of the macro, with a replacing write, in every
        simulation.
      - every bench run (``tb/fakeram7_256x256.sv``), ``workload`` (second drain of a set)
+
+A second review of the plan against the requirements gave five more cases. One of them is R12
+again, and the other four follow. Each held for the plan as written, and the specification now
+settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A quasi-peak restart with a new ``QP_SCALE`` in a dump frame: the dump reads states built in
+       the old scale, but the trace unit's copy of the scale loads with the restart frame's tag, so
+       the quasi-peak field is off by the scale difference (48 dB for 40.0 against 56.0).
+     - serious
+     - The trace unit converts with the scale in which the dumped state was built, and takes the new
+       scale one frame after the restart frame.
+     - ``commit`` (a restart with a new scale in a dump frame), model test of a restart dump at a
+       one-frame interval
+   * - R15
+     - A resync whose next ``fft_start`` follows within the read-to-write distance at an odd old pair
+       count: writes of old pairs meet reads of new pairs on one state bank.
+     - serious
+     - A resync clears every pair tag in the pipeline, so no old access happens after it. Frame 0
+       restarts every detector and writes the histogram without reading.
+     - ``start_error`` (a resync at an odd count with the stream stalled, then a start on the next
+       pair), the bank assertion in every run
+   * - R16
+     - Readout behind the step enable: with ``hist_valid`` and ``hist_ready`` high in a stall, the beat
+       is taken once a cycle while the port registers hold it. Masking ``hist_valid`` with the step
+       withdraws a beat before it is taken when ``hist_ready`` is low.
+     - serious
+     - The readout skid buffer and the port registers run on gates of their own, pop by
+       ``hist_ready``. The step enable controls only the drain's pushes.
+     - ``gaps`` (``hist_ready`` high), ``readout_gaps`` (random gaps and random ``hist_ready``)
+   * - R17
+     - A core reset alone in mid-traffic: the plan leaves open whether the shadow registers reset,
+       and an ``fft_start`` before the reload has crossed starts frame 0 on the defaults.
+     - serious
+     - The shadow registers return to their defaults, a reload always follows, and the engine
+       ignores ``fft_start`` until it has loaded. A register block reset ends the wait on the same
+       defaults.
+     - ``core_reset`` (a start after the reset and before the reload, which must be dropped), model
+       test of the reload
+

@@ -134,6 +134,8 @@ is high. ``fft_start``, ``fft_exponent`` and the bin inputs are read only with `
 any length may fall anywhere, inside a frame or between frames. After a core reset or a resync the
 first accepted ``fft_start`` defines pair 0, and the engine counts pairs from it. While the engine
 is in reset, and in the cycles in which the reset synchroniser still holds it, pairs are dropped.
+After a core reset, ``fft_start`` is also ignored until the configuration reload, or a commit held
+across the reset, has loaded. ``COMMIT_BUSY`` falls after that. After a resync the very next pair may carry ``fft_start``.
 
 Trace stream
 ------------
@@ -149,7 +151,8 @@ Histogram readout
 A beat transfers on a rising edge of ``clk_core`` at which ``hist_valid`` and ``hist_ready`` are both
 high. Once ``hist_valid`` is high, it and ``hist_data`` and ``hist_last`` stay unchanged until the
 transfer. ``hist_ready`` may change at any time and may be high without a beat. A beat can transfer
-in a stall cycle. ``hist_valid`` is low during a core reset, and a drain cut by a reset or a resync
+in a stall cycle, and each beat transfers exactly once with any mix of input gaps and
+backpressure. ``hist_valid`` is low during a core reset, and a drain cut by a reset or a resync
 is not resumed.
 
 Registers
@@ -335,7 +338,8 @@ Commit timing
 A commit written while the engine is locked is loaded at the engine's next frame start, in the frame
 called the commit frame, and ``COMMIT_BUSY`` falls once the commit frame's first pair has passed the
 last stage that holds a copy. A commit written while the engine waits for its first ``fft_start``
-loads at once. A commit with ``RESYNC`` also loads at once and then acts as a core reset of the
+loads and is acknowledged at once, with no ``fft_valid`` needed, so software can commit and wait for
+``COMMIT_BUSY`` to fall before it starts the stream. A commit with ``RESYNC`` also loads at once and then acts as a core reset of the
 engine's frame, trace and histogram state: ``trace_valid`` and ``hist_valid`` fall, a drain in progress
 is dropped, and the engine waits for the next ``fft_start``.
 
@@ -356,12 +360,17 @@ Requests that meet
    * - two events of one kind within one handshake (about 40 ns)
      - merged into one event; ``START_ERRORS`` counts events received
    * - commit across a core reset
-     - held; it loads at once after the core leaves reset, followed by a reload
+     - held; it loads at once after the core leaves reset and serves as the reload. If the core had
+       loaded it before the reset, a reload follows it
    * - core reset with no commit in flight
      - a reload of the current register values follows the reset; ``COMMIT_BUSY`` is 1 from the
-       reset's end until the reload is done. Configuration writes during the reset are performed
-       and carried by the reload. A reload is not sent while the registers hold values that a
-       commit would refuse, and the core then runs on its defaults
+       reset's end until the reload is done, and ``fft_start`` is ignored until then. Configuration
+       writes during the reset are performed and carried by the reload. A reload is not sent while
+       the registers hold values that a commit would refuse. ``CONFIG_ERROR`` is then set once, and
+       the reload follows as soon as the values are valid, or a valid commit serves instead
+   * - core reset while the register block is in reset, or a register block reset before the
+       reload has loaded
+     - no reload comes; the engine runs on its defaults, which the registers then hold too
    * - commit across an APB reset
      - withdrawn; the core loads all of it or none of it, and the registers return to their defaults
    * - set swap during a drain
@@ -374,8 +383,11 @@ Requests that meet
      - on opposite sets, except for the last column of a window, as above
    * - ``fft_start`` at a pair count other than 0
      - ignored, ``START_ERROR`` event
-   * - ``fft_start`` during a core reset or in the first cycles after it
-     - dropped; the engine locks to a later ``fft_start``
+   * - ``fft_start`` during a core reset, or after it before the reload has loaded
+     - dropped; the engine locks to the first ``fft_start`` after the reload, or after a commit held
+       across the reset has loaded
+   * - ``fft_start`` on the first pair after a resync, at any old pair count
+     - accepted as pair 0; the resync has already dropped every state and histogram access in flight
    * - a drain beat in a stall cycle
      - the beat transfers if ``hist_ready`` is high
 
@@ -392,8 +404,9 @@ Resets
      - clk_core
      - stops the engine, drops ``trace_valid`` and ``hist_valid``, drops a drain, returns the shadow
        registers to their defaults and clears the core's status. APB registers are unchanged.
-       Afterwards the engine waits for ``fft_start``, a reload follows, frame 0 restarts all
-       detectors, and the first window's first frame writes its counts without reading.
+       Afterwards a reload follows, unless a commit held across the reset loads instead. The engine
+       ignores ``fft_start`` until one of them has loaded and then waits for the next one, frame 0 restarts all detectors, and the first window's first frame
+       writes its counts without reading.
    * - ``presetn`` low
      - pclk
      - returns every APB register to its reset value and withdraws a waiting commit. The engine runs

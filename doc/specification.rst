@@ -47,14 +47,24 @@ drives the clock gates and SRAM enables of its region. Five kinds of register ac
 * the SRAM hold registers and read flags, which run on the ungated clock;
 * ``trace_valid`` and ``trace_start``, loaded every cycle with the stage's valid AND the step
   enable, so each trace beat is presented for exactly one cycle;
-* the readout skid buffer, which runs on its own gate (push or pop), so a beat is taken by
-  ``hist_ready`` whether or not the cycle is a step;
+* the readout skid buffer and the ``hist_valid``, ``hist_last`` and ``hist_data`` registers, which run
+  on their own gates (push or pop). The step enable controls only the drain's pushes into them, so a
+  beat is taken by ``hist_ready`` whether or not the cycle is a step, and each beat transfers exactly
+  once with any mix of input gaps and backpressure;
 * the crossing registers and the commit handshake, which run on the ungated ``clk_core``.
 
 Frames and pair counting
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset or a resync the engine waits for ``fft_start``. Pairs before it are dropped.
+After a core reset or a resync the engine waits for ``fft_start``. Pairs before it are dropped. After
+a core reset it also ignores ``fft_start`` until the configuration reload has loaded (see Clocks and
+resets), so frame 0 never runs on the defaults that the reset leaves in the shadow registers.
+
+A resync clears every pair tag in the pipeline in the cycle it takes effect, so no state or histogram
+access of a pair taken before the resync happens after it. The engine may therefore take the very
+next pair as pair 0, whatever the old pair count was: no write of an old pair can meet a read of a
+new one on a state bank. The abandoned writes lose nothing, since frame 0 restarts all detectors and
+writes the histogram without reading.
 From that pair on the engine counts pairs itself, 0 to 511, and a frame begins at pair 0. The
 block exponent is sampled with an accepted ``fft_start`` and applies to the whole frame. An
 ``fft_start`` at any other count is ignored, counted, and reported as a start error, because a
@@ -327,9 +337,12 @@ Configuration
 -------------
 
 Software writes the configuration registers and then commits them. The commit crosses to
-``clk_core`` by a four-phase request and acknowledge. The core loads its shadow registers at its
-next frame start, or at once while it waits for its first ``fft_start``, and acknowledges after the
-last lane copy has loaded. The frame that loads a commit is the commit frame.
+``clk_core`` by a four-phase request and acknowledge. While the engine is locked, the core loads its
+shadow registers at its next frame start, the commit frame, and acknowledges after the last lane copy
+has loaded. While the engine waits for ``fft_start`` (before the first frame, and after a core reset
+or a resync), it loads the shadow registers and acknowledges at once, with no step needed: software
+may commit and wait for ``COMMIT_BUSY`` to fall before it starts the stream. The lane copies then load
+from the shadow registers with frame 0, which loads every setting.
 
 .. list-table::
    :header-rows: 1
@@ -369,10 +382,25 @@ The clocks are asynchronous to each other. Each reset is synchronised in its own
 synchronously, since ASAP7 scan flip-flops have no asynchronous reset. Only control registers are
 reset. Datapath registers and SRAM contents are not.
 
-A core reset alone stops the engine, clears its status, drops ``trace_valid`` and ``hist_valid``, and
-leaves the APB registers as they were. A commit in flight completes after the core leaves reset,
-and the register block then issues a reload, a commit of the current register values with a
-quasi-peak restart, because the core's shadow registers return to their defaults. The engine waits for the next ``fft_start``.
+A core reset alone stops the engine, clears its status, drops ``trace_valid`` and ``hist_valid``,
+returns the shadow registers to their defaults, and leaves the APB registers as they were. The engine
+then ignores ``fft_start`` until a commit has loaded, so frame 0 after a core reset always runs on
+the register values and never on the defaults. While the core waits in this way and is out of reset,
+the register block sends the current register values as a reload, a commit with a quasi-peak
+restart. The wait crosses to ``pclk`` by a two-flop synchroniser. The reload loads about 30 to 50
+``clk_core`` cycles after the reset ends, for the crossings both ways.
+
+A commit in flight across the reset is held, and the core loads it a few cycles after the reset
+ends. It carries the current register values, since configuration writes are refused while it is
+in flight, so it ends the wait itself and no reload follows. If the core had loaded it before the
+reset, the wait stays and the reload follows.
+
+Two cases end the wait without a reload, and the engine then runs on the defaults: the register block
+in reset as the core leaves reset, and a register block reset before the reload has loaded. Its
+registers then hold the same defaults as the shadow registers. If the register values would be
+refused as a commit (``TRACE_FRAMES`` of 0, a window below the shortest), no reload is sent,
+``CONFIG_ERROR`` is set once, and the reload follows as soon as the values are valid. A valid commit
+written meanwhile serves as well.
 
 An APB reset alone returns the registers to their defaults, and the engine keeps running on its
 shadow copy. A commit waiting for its frame is withdrawn: its request falls one ``pclk`` cycle before
@@ -446,15 +474,15 @@ level, so its own timing is its flat timing, and no budget is shared with a lowe
 Floorplan
 ---------
 
-Synthesis gives 6,170 um2 of standard cells, 6,750 um2 with the flip-flops counted at the size of
+Synthesis gives 6,081 um2 of standard cells, 6,661 um2 with the flip-flops counted at the size of
 their scan twins, and the six SRAMs take 16,758 um2 by their LEF outline. At 54% starting utilisation
-the core is about 43,530 um2. The six SRAMs stand in one
+the core is about 43,370 um2. The six SRAMs stand in one
 row along the north edge, three facing pairs of 33.25 x 84 um macros with a 15 um channel inside
 each pair and 2 um halos, so the row is 6 x 33.25 + 3 x 15 + 4 x 2 = 252.5 um wide. The core must be
-at least that wide, and an aspect of 1.5 gives about 255.5 x 170.4 um. The height is then rounded
+at least that wide, and an aspect of 1.5 gives about 255.1 x 170.0 um. The height is then rounded
 to the row count that puts the SRAM row's south edge on the M4 track pitch, since the macros' pins
-lie on that pitch from their own origin. The result is a core of 255.58 x 170.64 um (1.50:1) at
-53.9% starting utilisation by this count, and 54.3% with the tap cells. The logic band below the row is about 84 um high.
+lie on that pitch from their own origin. The result is a core of 255.10 x 170.64 um (1.49:1) at
+53.8% starting utilisation by this count, and 54.2% with the tap cells. The logic band below the row is about 84 um high.
 
 .. list-table::
    :header-rows: 1
