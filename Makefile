@@ -54,11 +54,12 @@ define stamp
 endef
 
 # synthesis
+# the stamp holds the RTL files that design.json lists, not design.json itself, whose bench settings do not reach the netlist
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL files"; exit 1; }
-	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(value run_synthesis) $(SYNTH_VT) $(DONT_USE) $(THREADS))
+	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(value run_synthesis) $(SYNTH_VT) $(DONT_USE) $(THREADS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@

@@ -54,9 +54,14 @@ Every port is timed with a BUFx4 driver and a 10 fF load.
 Bring-up
 --------
 
-After both resets, software writes the configuration registers and sets ``CTRL.COMMIT``. While the
-engine waits for its first ``fft_start`` the commit loads at once, so it completes before the FFT
-engine starts. The FFT engine may then start its stream. ``STATUS.LOCKED`` rises when the engine
+After both resets, software waits for ``STATUS.COMMIT_BUSY`` to read 0, since the register block may
+first send a reload of its reset values. It then writes the configuration registers and sets
+``CTRL.COMMIT``. While the engine waits for its first ``fft_start`` the commit loads at once, so it
+completes before the FFT engine starts. The FFT engine may then start its stream.
+
+After a core reset alone, the engine ignores ``fft_start`` until the register block has reloaded the
+configuration, which takes about 30 to 50 ``clk_core`` cycles. An FFT engine that keeps streaming
+through the reset loses the frame in progress and the next one at most. ``STATUS.LOCKED`` rises when the engine
 takes the first ``fft_start``. The first trace dump follows the first trace interval, and the first
 histogram drain the first window. The readout receiver must take 2,048 beats within each window to
 avoid ``HIST_OVERRUN``.

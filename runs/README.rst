@@ -118,3 +118,23 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,565 (56.1%)
      - ``r09_make_signoff_clean.rst``
+   * - R10
+     - f775f97
+     - review cases, rebuild to global route and the clock check
+     - +11.6 (global route)
+     - 0
+     - +15.0 (margin)
+     - 0 (was 2)
+     - 
+     - 6,081 at synthesis (44,750 cells)
+     - ``r10_second_review.rst``
+   * - R11
+     - f775f97
+     - whole sign-off, SIGNOFF PASS
+     - +23.8 (SS)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,507 (56.1%)
+     - ``r11_signoff_pass.rst``
