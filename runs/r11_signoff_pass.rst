@@ -40,8 +40,11 @@ SIGNOFF PASS, and its figures replaced those of R08 in ``signoff.csv``. The verd
 
 Mutant 3 makes the register block raise ``CONFIG_ERROR`` in every cycle while a reload stays
 refused, instead of once. No run had a core reset while the registers held values that a commit
-would refuse. It survived every run, the counter-saturation bench included, and it gets a test of its
-own in the ``core_reset`` run. The other mutant that the design's own runs miss (23, the saturation
+would refuse. It survived every run, the counter-saturation bench included. The ``core_reset`` run
+now has a third core reset with ``TRACE_FRAMES`` at 0 and no commit: no reload may follow,
+``CONFIG_ERROR`` is set once and, once cleared, stays clear while the values are still refused, and a
+valid write then brings the reload by itself. The mutant fails that run (6 errors, ``CONFIG_ERROR``
+set again after the clear), and the design passes it. The other mutant that the design's own runs miss (23, the saturation
 constant of the histogram counters) is caught by the counter-saturation bench.
 
 .. list-table::

@@ -81,6 +81,7 @@ OP_IRQ = 9
 OP_FORBID_IRQ = 10
 OP_QUIET = 11
 OP_IDLE = 13
+OP_RELOAD_CHECK = 14
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -281,6 +282,10 @@ class Run:
 
     def idle(self, at, cycles):
         self.event(at, OP_IDLE, arg=cycles)
+
+    def reload_check(self, at):
+        """COMMIT_BUSY must be seen high, then fall, as a reload is sent and loaded."""
+        self.event(at, OP_RELOAD_CHECK)
 
     def prologue(self, **settings):
         """Checks after power-up, then the run's configuration committed while the engine waits."""
@@ -634,10 +639,47 @@ def core_reset():
     first = plain_frames(run, 11, patterns[3:] + patterns[:3], reset_before=True)
     run.load(first)
     run.read((first + 1, 100), STATUS, LOCKED, LOCKED | COMMIT_BUSY)
+
+    # reset in mid-traffic while the registers hold a trace interval of 0, which a commit would refuse
+    cut = run.frame(patterns[5], 8, cut=True)
+    run.write((cut, 60), TRACE_FRAMES, 0)
+    # the scale is off the 0x200 grid, since whole octaves of scale cancel in the quasi-peak field
+    run.write((cut, 60), QP_SCALE, 0x3E57)
+    run.read((cut, 60), STATUS, LOCKED, LOCKED | CONFIG_ERROR | COMMIT_BUSY)
+    run.forbid_irq((cut, 300), False)
+    run.core_reset((cut, 300), 150)
+    run.poll((cut, 300), STATUS, 0, CORE_IN_RESET)
+    run.poll((cut, 300), STATUS, CONFIG_ERROR, CONFIG_ERROR)
+    waiting = CONFIG_ERROR | COMMIT_BUSY | LOCKED | CORE_IN_RESET | START_ERROR | HIST_OVERRUN
+    run.read((cut, 300), STATUS, CONFIG_ERROR, waiting)
+    run.read((cut, 300), CTRL, 0)
+    run.irq((cut, 300), 1)
+
+    # frames with starts while no reload can load, and CONFIG_ERROR raised once only
+    stretch = [run.frame(patterns[n], 5 + n, modelled=False) for n in range(4)]
+    run.read((stretch[1], 0), STATUS, CONFIG_ERROR, waiting)
+    run.write((stretch[1], 0), STATUS, CONFIG_ERROR)
+    run.read((stretch[1], 0), STATUS, 0, waiting)
+    run.irq((stretch[1], 0), 0)
+    run.forbid_irq((stretch[1], 0), True)
+    run.read((stretch[2], 256), STATUS, 0, waiting)
+    run.read((stretch[2], 256), CTRL, 0)
+
+    # a valid interval sends the reload by itself, and frame 0 runs on it
+    first = len(run.frames)
+    run.read((first, 0), STATUS, 0, waiting)
+    run.write((first, 0), TRACE_FRAMES, 3)
+    run.reload_check((first, 0))
+    run.read((first, 0), CTRL, 0)
+    run.sync((first, 0))
+    run.load(first, qp_restart=True)
+    plain_frames(run, 11, patterns[4:] + patterns[:4], reset_before=True)
+    run.read((first + 1, 100), STATUS, LOCKED, LOCKED | COMMIT_BUSY)
     end = len(run.frames)
     run.read((end, 0), STATUS, LOCKED, ERROR_EVENTS | LOCKED | COMMIT_BUSY | CORE_IN_RESET)
     run.read((end, 0), START_ERRORS, 0)
     run.read_register((end, 0), AVG_SHIFT)
+    run.read_register((end, 0), TRACE_FRAMES)
     return run
 
 
