@@ -387,7 +387,7 @@ returns the shadow registers to their defaults, and leaves the APB registers as 
 then ignores ``fft_start`` until a commit has loaded, so frame 0 after a core reset always runs on
 the register values and never on the defaults. While the core waits in this way and is out of reset,
 the register block sends the current register values as a reload, a commit with a quasi-peak
-restart. The wait crosses to ``pclk`` by a two-flop synchroniser. The reload loads about 30 to 50
+restart. The wait crosses to ``pclk`` by a two-flop synchroniser. The reload loads about 30 to 60
 ``clk_core`` cycles after the reset ends, for the crossings both ways.
 
 A commit in flight across the reset is held, and the core loads it a few cycles after the reset
@@ -427,7 +427,7 @@ Crossings
    * - status events (start error, overrun, drain done)
      - clk_core to pclk
      - one four-phase handshake each
-   * - core in reset, engine locked
+   * - core in reset, engine locked, waiting for a reload
      - clk_core to pclk
      - two-flop synchronisers
    * - APB in reset
