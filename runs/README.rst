@@ -138,3 +138,13 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,507 (56.1%)
      - ``r11_signoff_pass.rst``
+   * - R12
+     - 2aa3d42
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +23.8 (SS)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,507 (56.1%)
+     - ``r12_make_signoff_clean.rst``
