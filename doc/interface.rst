@@ -360,8 +360,8 @@ Requests that meet
    * - two events of one kind within one handshake (about 40 ns)
      - merged into one event; ``START_ERRORS`` counts events received
    * - commit across a core reset
-     - held; it loads at once after the core leaves reset and serves as the reload. If the core had
-       loaded it before the reset, a reload follows it
+     - held; it loads at once after the core leaves reset and serves as the reload. If the register
+       block had already seen the acknowledge, a reload follows it (see Resets inside a commit)
    * - core reset with no commit in flight
      - a reload of the current register values follows the reset; ``COMMIT_BUSY`` is 1 from the
        reset's end until the reload is done, and ``fft_start`` is ignored until then. Configuration
@@ -390,6 +390,61 @@ Requests that meet
      - accepted as pair 0; the resync has already dropped every state and histogram access in flight
    * - a drain beat in a stall cycle
      - the beat transfers if ``hist_ready`` is high
+
+Resets inside a commit
+----------------------
+
+A commit is in flight from the ``CTRL.COMMIT`` write until ``STATUS.COMMIT_BUSY`` reads 0. A reset
+of either side may fall anywhere in that time. The outcome depends on how far the handshake has come
+when the reset acts, and each outcome below leaves the engine on one whole configuration.
+
+A core reset (``rst_core_n`` low for one or more ``clk_core`` cycles) inside a commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where the handshake is when the core leaves reset
+     - Outcome
+   * - the request has not reached the core, or the core holds it (waiting for the commit frame,
+       loaded and waiting for the lane copies, or acknowledged but still requested)
+     - the core loads the held commit within 6 ``clk_core`` cycles of ``rst_core_n`` rising. It
+       serves as the reload, and no reload follows: ``CTRL.QP_RESTART`` keeps the value written
+       with the commit
+   * - the register block has seen the acknowledge and withdrawn the request
+     - the handshake ends, and a reload of the register values follows. ``CTRL.QP_RESTART`` reads
+       1 while it is in flight, and ``COMMIT_BUSY`` stays 1 until it has loaded
+
+In every phase the configuration in use from frame 0 is the register values, which equal the
+committed ones, since configuration writes are refused while the commit is in flight.
+``COMMIT_BUSY`` reads 0 at most 16 ``pclk`` cycles after ``rst_core_n`` rises. No ``STATUS`` event
+bit is set and ``irq`` stays low. ``STATUS.CORE_RESET`` reads 1 from at most 3 ``pclk`` cycles after
+``rst_core_n`` falls until a few ``pclk`` cycles after it rises. ``fft_start`` is dropped until the
+commit or reload has loaded, so one in the first cycle after ``rst_core_n`` rises is always
+dropped, and the first one after the load is pair 0 of frame 0. An ``fft_start`` 100 or more
+``clk_core`` cycles after ``rst_core_n`` rises is always taken.
+
+An APB reset (``presetn`` low for two or more ``pclk`` cycles) inside a commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where the handshake is when the reset acts
+     - Outcome
+   * - the core has not loaded the commit
+     - the request is withdrawn and the core drops it. The engine runs on its previous configuration
+   * - the core has loaded the commit (at its commit frame, or at once while it waits for
+       ``fft_start``)
+     - the engine runs on the whole commit. The core drops the acknowledge when it sees the request
+       fall
+
+The core sees the withdrawal at most 4 ``pclk`` cycles and 3 ``clk_core`` cycles after ``presetn``
+falls, so a commit whose commit frame starts later than that is dropped, and one whose commit frame
+started before ``presetn`` fell is loaded. In between, either outcome may be seen, never a mix. In
+every phase the registers read their reset values after the reset, ``COMMIT_BUSY`` reads 0, no
+``STATUS`` bit is set and ``irq`` stays low. An access that starts in the first ``pclk`` cycle after
+``presetn`` rises waits with ``pready`` low until the reset synchroniser releases the register block
+(see APB responses), and then completes. A new
+commit written after the reset starts its request only once the core's old acknowledge has fallen.
 
 Resets
 ------

@@ -392,8 +392,12 @@ restart. The wait crosses to ``pclk`` by a two-flop synchroniser. The reload loa
 
 A commit in flight across the reset is held, and the core loads it a few cycles after the reset
 ends. It carries the current register values, since configuration writes are refused while it is
-in flight, so it ends the wait itself and no reload follows. If the core had loaded it before the
-reset, the wait stays and the reload follows.
+in flight, so it ends the wait itself and no reload follows. This holds whenever the request is
+still high at the core as its reset ends, even if the core had loaded and acknowledged the commit
+before the reset, because the reset returns the commit state machine to idle and the held request
+starts it again. Only if the register block had already seen the acknowledge and dropped the
+request does the wait stay, and the reload follows once the handshake has ended. The outcome of
+each phase, as seen at the ports, is tabled in Tignish-SPE interface, section Resets inside a commit.
 
 Two cases end the wait without a reload, and the engine then runs on the defaults: the register block
 in reset as the core leaves reset, and a register block reset before the reload has loaded. Its
