@@ -1,10 +1,11 @@
 TOP := tignish_spe
 DESIGN_JSON ?= design.json
 BUILD := build/flow
+# the thread count is fixed, so that layout runs repeat exactly on any machine
 THREADS := 8
-# the layout steps run on a fixed set of cores, one for each thread, beside other work on the machine
-CPUS ?= 7-14
-PIN := taskset -c $(CPUS)
+# no core affinity by default; CPUS=7-14 pins the layout steps to a core set beside other work
+CPUS ?=
+PIN := $(if $(CPUS),taskset -c $(CPUS))
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
