@@ -487,6 +487,12 @@ at least that wide, and an aspect of 1.5 gives about 255.1 x 170.0 um. The heigh
 to the row count that puts the SRAM row's south edge on the M4 track pitch, since the macros' pins
 lie on that pitch from their own origin. The result is a core of 255.10 x 170.64 um (1.49:1) at
 53.8% starting utilisation by this count, and 54.2% with the tap cells. The logic band below the row is about 84 um high.
+With the 2.16 um margin the die is 259.416 x 174.960 um (45,387 um2).
+
+This outline was derived from the netlist at RTL freeze and is fixed since, so a later netlist (an
+ECO patch, a derivative) cannot move it under the chip's floorplan. The floorplan stops with a
+message when a netlist would fill the fixed core beyond 55%, one point over the target, or when the
+SRAM row no longer fits it.
 
 .. list-table::
    :header-rows: 1

@@ -19,12 +19,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
+# the outline was derived from the frozen netlist at 54% starting utilisation and is fixed since; a netlist
+# that no longer fits it stops the floorplan instead of moving the outline
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export DIE_AREA = 0 0 259.416 174.960
+export CORE_AREA = 2.160 2.160 257.256 172.800
 export CORE_UTILIZATION_TARGET = 54
-export CORE_ASPECT_TARGET = 1.5
+export CORE_UTILIZATION_MAX = 55
 export CORE_ASPECT_MIN = 1.4
 export CORE_ASPECT_MAX = 1.6
-export CORE_MARGIN_UM = 2.16
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pin_place.tcl
 export MIN_ROUTING_LAYER = M2

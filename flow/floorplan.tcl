@@ -1,4 +1,4 @@
-# outline from the netlist's area
+# outline check
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -38,54 +38,31 @@ set channel $::env(SRAM_CHANNEL_UM)
 set halo $::env(SRAM_HALO_UM)
 set row_width [expr {6 * $sram_width + 3 * $channel + 4 * $halo}]
 
-# core at the target utilisation, long edge south
-set utilisation [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set aspect [expr {max($::env(CORE_ASPECT_TARGET), $row_width * $row_width / $core_area)}]
-if {$aspect > $::env(CORE_ASPECT_MAX)} {
-  error "floorplan: the SRAM row ($row_width um) needs an aspect of $aspect, over $::env(CORE_ASPECT_MAX)"
-}
-
-# snap to sites and rows
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-
-# the SRAMs stand flush with the north edge, and their pins must lie on the tracks of the pin layer, which start from
-# the die's origin on the same pitch as the pins from the SRAM's own; so the row count is the nearest that puts the
-# SRAM row's south edge on that pitch
-set margin $::env(CORE_MARGIN_UM)
-set pin_layer [[lindex [[lindex [[$sram findMTerm clk] getMPins] 0] getGeometry] 0] getTechLayer]
-set pitch [$pin_layer getPitch]
-set rows [expr {round($core_area / $core_width / $row_height)}]
-for {set step 0} {$step < 100} {incr step} {
-  set found ""
-  foreach candidate [list [expr {$rows + $step}] [expr {$rows - $step}]] {
-    set sram_y [expr {round(($margin + $candidate * $row_height) * $dbu) - [$sram getHeight]}]
-    if {$sram_y % $pitch == 0} {
-      set found $candidate
-      break
-    }
-  }
-  if {$found ne ""} break
-}
-if {$found eq ""} {
-  error "floorplan: no row count near $rows puts the SRAM pins on the [$pin_layer getName] tracks"
-}
-set core_height [expr {$found * $row_height}]
-if {$core_width < $row_width} {
-  error "floorplan: core width $core_width um is under the SRAM row's $row_width um"
-}
-
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
-
+# fixed outline: the netlist must fit the core at the specified starting utilisation, and the SRAM row must
+# fit its width with the row's south edge on the pin layer's track pitch
+scan [regexp -inline -all {[-0-9.]+} $::env(CORE_AREA)] "%f %f %f %f" core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts "floorplan: cell area with scan flops [format %.1f $cell_area] um2, macro area [format %.1f $macro_area] um2"
 puts "floorplan: SRAM row [format %.2f $row_width] um wide, [format %.2f $sram_height] um high"
 puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, aspect [format %.3f [expr {$core_width / $core_height}]]"
-puts "floorplan: utilisation [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %"
+puts "floorplan: utilisation [format %.1f $utilisation] % (target $::env(CORE_UTILIZATION_TARGET), at most $::env(CORE_UTILIZATION_MAX))"
 puts "floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+
+if {$utilisation > $::env(CORE_UTILIZATION_MAX)} {
+  error "floorplan: the netlist needs [format %.1f [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION_TARGET) * 100.0}]] um2 of core at $::env(CORE_UTILIZATION_TARGET)% and fills the fixed core to [format %.1f $utilisation]%, over $::env(CORE_UTILIZATION_MAX)%; the outline is frozen, so the netlist must shrink or the outline be derived again"
+}
+if {$core_width < $row_width} {
+  error "floorplan: the fixed core is $core_width um wide, under the SRAM row's $row_width um"
+}
+set aspect [expr {$core_width / $core_height}]
+if {$aspect < $::env(CORE_ASPECT_MIN) || $aspect > $::env(CORE_ASPECT_MAX)} {
+  error "floorplan: the fixed core's aspect [format %.3f $aspect] is outside $::env(CORE_ASPECT_MIN) to $::env(CORE_ASPECT_MAX)"
+}
+
+set pin_layer [[lindex [[lindex [[$sram findMTerm clk] getMPins] 0] getGeometry] 0] getTechLayer]
+set sram_y [expr {round($core_y1 * $dbu) - [$sram getHeight]}]
+if {$sram_y % [$pin_layer getPitch] != 0} {
+  error "floorplan: the SRAM row's south edge at [expr {double($sram_y) / $dbu}] um is off the [$pin_layer getName] track pitch"
+}

@@ -173,6 +173,10 @@ class Checker:
         low, high = float(self.setting("CORE_ASPECT_MIN")), float(self.setting("CORE_ASPECT_MAX"))
         self.report("outline", width > height and low <= width / height <= high,
                     "core %.3f x %.3f um, aspect %.3f (long edge south, %.1f to %.1f)" % (width, height, width / height, low, high))
+        fixed = [float(value) for value in self.setting("DIE_AREA").split()]
+        self.report("outline", all(abs(a - b) < 1e-3 for a, b in zip(self.layout.die, fixed)),
+                    "die %s um (fixed at %s)" % (" ".join("%.3f" % value for value in self.layout.die),
+                                                 " ".join("%.3f" % value for value in fixed)))
 
     def check_macros(self):
         core = self.core(self.layout)
