@@ -3,6 +3,8 @@ module spe_hist_update #(
   localparam int SRAMS     = HIST_ROWS > 32 ? 2 : 1
 ) (
   input  logic                   clk,
+  // only the assertion below reads the reset
+  input  logic                   rst,
   input  logic                   scan_en,
   input  logic                   hist_step,
   input  logic [3:0]             column_phase,
@@ -89,9 +91,19 @@ module spe_hist_update #(
     end
   end
 
+  // assertions count only from the domain's first reset on, since simulation may start every register
+  // at a random value
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // a drain or clear never shares a set with a column update
   always_ff @(posedge clk) begin
-    if (hist_step) begin
+    if (reset_done && !rst && hist_step) begin
       assert (!((reading | writing) & (drain_set == column_set) & (|drain_ce)));
     end
   end

@@ -220,11 +220,21 @@ module spe_state #(
     assert (POWER_LATENCY >= 2 && MERGE >= 4);
   end
 
+  // assertions count only from the domain's first reset on, since simulation may start every register
+  // at a random value
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst && step && read_valid && write_valid) begin
+    if (reset_done && !rst && step && read_valid && write_valid) begin
       assert (read_index[0] != write_index[0]);
     end
-    if (!rst) begin
+    if (reset_done && !rst) begin
       assert (state_out_valid == valid_line[RESULT-2]);
     end
   end

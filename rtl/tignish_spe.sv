@@ -536,6 +536,7 @@ module tignish_spe
     .HIST_ROWS (HIST_ROWS)
   ) u_hist_update (
     .clk           (clk_core),
+    .rst           (engine_rst),
     .scan_en       (scan_en),
     .hist_step     (hist_step),
     .column_phase  (column_phase),
@@ -629,8 +630,18 @@ module tignish_spe
     assert (u_trace.LATENCY == TRACE_LATENCY);
   end
 
+  // assertions count only from the domain's first reset on, since simulation may start every register
+  // at a random value
+  bit reset_done = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
-    if (!engine_rst) begin
+    if (reset_done && !engine_rst) begin
       assert (state_out_valid0 == state_out_valid1);
     end
   end
