@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Runs the floorplan check on its two cases.
+"""Runs the floorplan check on its three cases, which make_floorplan_cases.py writes.
 
 floorplan_good.def is a reduced copy of a floorplan DEF of this design (the die, the bottom and top rows,
 the six SRAMs, two pins of each group and the channel blockages). floorplan_pin_moved.def is the same with
-hist_data[63] moved from the east end of the south edge into the FFT stream, which the check must refuse.
-Utilisation and scan chains need the whole design, so they are left to the check of a real build.
+hist_data[63] moved from the east end of the south edge into the FFT stream, and floorplan_die_moved.def
+has a die one site wider than the fixed outline; the check must refuse both. Utilisation and scan chains
+need the whole design, so they are left to the check of a real build.
 """
 
 import os
@@ -40,6 +41,14 @@ def main():
     else:
         failed += 1
         print("not ok: floorplan_pin_moved.def should fail on the south pin order\n" + output)
+    status, output = run("floorplan_die_moved.def")
+    refused = [line for line in output.splitlines() if line.startswith("FAIL outline: die")]
+    if status == 1 and refused:
+        passed += 1
+        print("ok: floorplan_die_moved.def is refused: " + refused[0])
+    else:
+        failed += 1
+        print("not ok: floorplan_die_moved.def should fail on the fixed die\n" + output)
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 

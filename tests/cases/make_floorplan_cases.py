@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Writes the floorplan check's cases from a floorplan DEF of this design.
+
+floorplan_good.def keeps the die, the bottom and top rows, the six SRAMs, two pins of each group and the
+channel blockages. floorplan_pin_moved.def moves hist_data[63] from the east end of the south edge into
+the FFT stream, and floorplan_die_moved.def widens the die by one placement site; the check must refuse
+both. Usage: make_floorplan_cases.py build/flow/floorplan/tignish_spe.def
+"""
+
+import os
+import re
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+PINS = ["fft_valid", "fft_q1[17]", "clk_core", "rst_core_n", "trace_valid", "trace_data[95]", "hist_valid",
+        "hist_data[63]", "pclk", "presetn", "paddr[0]", "pslverr", "irq", "scan_en", "scan_out[15]"]
+
+
+def section(text, name):
+    match = re.search(r"^%s \d+ ;\n(.*?)^END %s\n" % (name, name), text, re.S | re.M)
+    if not match:
+        raise ValueError("the DEF has no %s section" % name)
+    return match.group(1)
+
+
+def reduce(text):
+    header = re.search(r"^VERSION.*?^DIEAREA[^\n]*\n", text, re.S | re.M).group(0)
+    rows = re.findall(r"^ROW [^\n]*\n", text, re.M)
+    macros = [line for line in section(text, "COMPONENTS").split(";\n") if "fakeram7_256x256" in line]
+    pins = {}
+    for block in section(text, "PINS").split(";\n"):
+        match = re.match(r"\s*- (\S+) ", block)
+        if match and match.group(1) in PINS:
+            pins[match.group(1)] = block.rstrip() + " ;\n"
+    missing = sorted(set(PINS) - set(pins))
+    if missing or len(macros) != 6:
+        raise ValueError("the DEF lacks pins %s or has %d SRAMs" % (missing, len(macros)))
+    blockages = section(text, "BLOCKAGES")
+    out = header + rows[0] + rows[-1] + "\n"
+    out += "COMPONENTS 6 ;\n" + "".join(sorted(line.strip("\n") + " ;\n" for line in macros)) + "END COMPONENTS\n\n"
+    out += "PINS %d ;\n" % len(pins) + "".join(pins[name] for name in sorted(pins)) + "END PINS\n\n"
+    out += "BLOCKAGES %d ;\n" % blockages.count(";") + blockages + "END BLOCKAGES\n\nEND DESIGN\n"
+    return out
+
+
+def main():
+    text = open(sys.argv[1]).read()
+    good = reduce(text)
+    fft_x = re.search(r"- fft_q1\[17\] .*?FIXED \( (\d+) ", good, re.S).group(1)
+    moved = re.sub(r"(- hist_data\[63\] .*?FIXED \( )\d+", lambda match: match.group(1) + str(int(fft_x) - 40000), good,
+                   count=1, flags=re.S)
+    die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", good)
+    wider = good.replace(die.group(0), "DIEAREA ( 0 0 ) ( %d %s )" % (int(die.group(1)) + 54, die.group(2)))
+    for name, content in (("floorplan_good.def", good), ("floorplan_pin_moved.def", moved),
+                          ("floorplan_die_moved.def", wider)):
+        with open(os.path.join(HERE, name), "w") as handle:
+            handle.write(content)
+
+
+if __name__ == "__main__":
+    main()
