@@ -216,9 +216,12 @@ $(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl $(MODE_SDCS)
 # sign-off: the whole flow to GDS, the sign-off command on every check, mode and corner, and the project's own
 # checks; every step runs, and the count of failed ones decides
 OWN_CHECKS := scan-sim reset-sim clock-check cell-check pin-check
+# RELEASE=1 applies the release bars, under which the extra bench counts for neither coverage nor mutants and no
+# item may stand open; RECORD=1 records the run's figures in runs/signoff.csv
+SIGNOFF_OPTIONS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
 signoff-run: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; for step in signoff-run $(OWN_CHECKS); do \
