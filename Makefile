@@ -289,5 +289,5 @@ reset-sim: $(SIM_CELLS)
 
 scan-sim: $(SIM_CELLS)
 	@test -f "$(SIM_NETLIST)" || { echo "scan-sim: no netlist at '$(SIM_NETLIST)'"; exit 1; }
-	$(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST) --chains 16 --out $(SIM_DIR)/chains.hex
+	$(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST) --chains 16 --out $(SIM_DIR)/chains.hex --table $(SIM_DIR)/chains.txt
 	$(run_scan_sim)
