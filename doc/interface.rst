@@ -188,7 +188,7 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - W, RO
      - 0
      - with ``COMMIT``: restart quasi-peak and take ``QP_SCALE`` into use; reads the flag in flight,
-       which is 1 during a reload
+       which is 1 during a reload's handshake
    * -
      -
      - 2 ``RESYNC``
@@ -407,12 +407,15 @@ A core reset (``rst_core_n`` low for one or more ``clk_core`` cycles) inside a c
      - Outcome
    * - the request has not reached the core, or the core holds it (waiting for the commit frame,
        loaded and waiting for the lane copies, or acknowledged but still requested)
-     - the core loads the held commit within 6 ``clk_core`` cycles of ``rst_core_n`` rising. It
-       serves as the reload, and no reload follows: ``CTRL.QP_RESTART`` keeps the value written
-       with the commit
+     - the core loads the held commit within 6 ``clk_core`` cycles of ``rst_core_n`` rising, or of
+       the request's arrival if that is later. The request arrives at most 2 ``pclk`` and 3
+       ``clk_core`` cycles after the ``CTRL.COMMIT`` write. The commit serves as the reload, and no
+       reload follows: ``CTRL.QP_RESTART`` keeps the value written with the commit
    * - the register block has seen the acknowledge and withdrawn the request
-     - the handshake ends, and a reload of the register values follows. ``CTRL.QP_RESTART`` reads
-       1 while it is in flight, and ``COMMIT_BUSY`` stays 1 until it has loaded
+     - the handshake ends, and a reload of the register values follows. ``COMMIT_BUSY`` reads 1
+       from the cycle in which the reload is owed until it has loaded. ``CTRL.QP_RESTART`` reads 1
+       while the reload's handshake is in flight, which starts one ``pclk`` cycle after the reload
+       is owed, so a read in that first cycle returns ``COMMIT_BUSY`` alone
 
 In every phase the configuration in use from frame 0 is the register values, which equal the
 committed ones, since configuration writes are refused while the commit is in flight.
