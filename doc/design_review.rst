@@ -154,3 +154,29 @@ settles it.
      - ``core_reset`` (a start after the reset and before the reload, which must be dropped), model
        test of the reload
 
+A reset that falls inside a commit handshake gave one more case. The specification's first account
+of it did not hold for the design, and Tignish-SPE interface, section Resets inside a commit, now
+states the outcome of each phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - A core reset after the core has loaded and acknowledged a commit whose request is still high.
+       The account said that a reload follows, but the reset returns the commit state machine to
+       idle, the held request loads the commit again, and no reload comes. An APB reset in the same
+       handshake withdraws a request that the core may already have loaded.
+     - minor
+     - None in the design, since both accounts leave the engine on the register values. The
+       outcome at the ports is stated for each phase: a held commit loads and serves as the reload,
+       a withdrawn request is followed by a reload, and an APB reset gives all of the commit or none
+       of it, by where its commit frame falls.
+     - ``commit_reset`` (a core reset at every ``clk_core`` cycle and an APB reset at every ``pclk``
+       cycle of the handshake, in the locked and the waiting engine, with the commit frame stepped
+       through the APB band)
