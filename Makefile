@@ -215,7 +215,7 @@ $(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl $(MODE_SDCS)
 
 # sign-off: the whole flow to GDS, the sign-off command on every check, mode and corner, and the project's own
 # checks; every step runs, and the count of failed ones decides
-OWN_CHECKS := scan-sim reset-sim clock-check cell-check pin-check
+OWN_CHECKS := scan-sim reset-sim crossing-sim clock-check cell-check pin-check
 
 signoff-run: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 8
@@ -272,7 +272,7 @@ SIM_THREADS ?= 4
 SIM_CELLS := $(SIM_DIR)/cells.v
 SIM_LIBERTY = $(call asap7_liberty,SS,$(LAYOUT_VT))
 
-.PHONY: reset-sim scan-sim
+.PHONY: reset-sim scan-sim crossing-sim
 
 # functional models of the standard cells, read from their Liberty views
 $(SIM_CELLS): $(FLOW_CONFIG)
@@ -288,3 +288,26 @@ scan-sim: $(SIM_CELLS)
 	@test -f "$(SIM_NETLIST)" || { echo "scan-sim: no netlist at '$(SIM_NETLIST)'"; exit 1; }
 	$(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST) --chains 16 --out $(SIM_DIR)/chains.hex
 	$(run_scan_sim)
+
+# commit and reset runs with pclk at other phases against clk_core and 3% off 10 ns both ways, in simulation
+# only; at 10 ns the offsets step the phase by an eighth of the clk_core period across the pclk period
+CROSSING_RUNS := commit apb_reset core_reset commit_reset
+CROSSING_CLOCKS := 10.0:3.217 10.0:0.0 10.0:1.921 10.0:2.938 10.0:3.955 10.0:5.876 10.0:6.893 10.0:7.91 10.0:8.927 \
+  9.7:1.3 9.7:6.6 10.3:1.3 10.3:6.6
+CROSSING_DIR := $(SIM_DIR)/crossings
+
+crossing-sim:
+	@mkdir -p $(CROSSING_DIR); failed=0; runs=0; \
+	for clock in $(CROSSING_CLOCKS); do \
+	  period=$${clock%%:*}; offset=$${clock##*:}; \
+	  for run in $(CROSSING_RUNS); do \
+	    log=$(CROSSING_DIR)/$$run-$$period-$$offset.log; runs=$$((runs + 1)); \
+	    if $(call run_bench,$$log,+test=$$run +seed=1 +pclk_period_ns=$$period +pclk_offset_ns=$$offset); then \
+	      echo "crossing-sim: $$run, pclk $$period ns from $$offset ns: passed"; \
+	    else \
+	      echo "crossing-sim: $$run, pclk $$period ns from $$offset ns: FAILED, $$log"; \
+	      tail -12 $$log; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "crossing-sim: $$failed of $$runs runs failed"; test $$failed -eq 0

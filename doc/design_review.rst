@@ -179,4 +179,4 @@ states the outcome of each phase.
        of it, by where its commit frame falls.
      - ``commit_reset`` (a core reset at every ``clk_core`` cycle and an APB reset at every ``pclk``
        cycle of the handshake, in the locked and the waiting engine, with the commit frame stepped
-       through the APB band)
+       through the APB band), ``make crossing-sim``

@@ -14,6 +14,7 @@ steps=(
   "floorplan-cases"
   "reset-sim"
   "scan-sim"
+  "crossing-sim"
 )
 
 passed=0
