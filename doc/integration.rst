@@ -73,13 +73,90 @@ The supply pins are the M8 and M9 straps of the block's own grid. The block was 
 drop of 3% per rail with 4 mW for each SRAM. The chip grid's own drop adds to the block's, so the
 chip must hold its drop at the block's straps to the share of the rail it keeps for itself.
 
+The sign-off run's power comes from the sustained workload (``workload`` run, one frame per 512
+cycles, a busy band) simulated on the final netlist at 904 ps, with extracted parasitics and the
+typical corner (TT, 0.7 V, 25 C). In run R14 it is 67.3 mW. The split below is taken from that
+run's instance report by ``scripts/power_split.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - six SRAMs, from their Liberty view
+     - 17.91
+     - 0.39
+     - 0.77
+     - 19.07
+   * - six SRAMs, 4 mW each as the specification gives
+     -
+     -
+     -
+     - 24.00
+   * - registers (7,955 scan flip-flops)
+     - 10.81
+     - 1.01
+     - 0.004
+     - 11.82
+   * - clock tree (384 buffers and clock gates)
+     - 2.01
+     - 3.19
+     - 0.0002
+     - 5.20
+   * - other logic
+     - 2.60
+     - 4.54
+     - 0.021
+     - 7.16
+   * - total
+     - 33.33
+     - 9.13
+     - 0.80
+     - 67.26
+
+The sign-off command adds the specification's 4 mW for each SRAM to what the SRAMs' Liberty view
+gives, so the SRAM rows and the total are estimates, resting on a typical-only SRAM view and an
+assumed figure. The standard cells leak 0.025 mW at TT: 0.020 mW in the LVT cells (32.0% of the
+cells) and 0.005 mW in the RVT cells (68.0%), with no SLVT cell, against the specification's limit
+of 25% SLVT. Leakage at the slow corner is several times that at TT and was not computed.
+
 Test
 ----
 
 Full scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by
 ``clk_core`` and chain 15 by ``pclk``. The scan flip-flops have only an inverted output, so each
-chain inverts the data once per flip-flop. In shift ``scan_en`` is 1, both clocks run at 10 ns and both
-resets are held inactive. ``scan_en`` must be 0 in functional use.
+chain inverts the data once per flip-flop, and a chain of odd length inverts from ``scan_in`` to
+``scan_out``. No inverter lies between the flip-flops. In shift ``scan_en`` is 1, both clocks run at
+10 ns and both resets are held inactive. ``scan_en`` must be 0 in functional use.
+
+The chains of the final netlist of run R14, as traced by ``make scan-sim`` (``build/sim/chains.txt``),
+which also shifts a 0-1 pattern and random bits through every chain in simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - ``scan_in`` to ``scan_out``
+   * - 0, 1, 3, 5, 7, 9, 11, 13
+     - ``clk_core``
+     - 518
+     - not inverting
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``clk_core``
+     - 519
+     - inverting
+   * - 15
+     - ``pclk``
+     - 178
+     - not inverting
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 7,955 scan flip-flops in all. The longest
+chain takes 519 shift cycles, 5.19 us at 10 ns.
 
 Views
 -----
