@@ -148,3 +148,13 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,507 (56.1%)
      - ``r12_make_signoff_clean.rst``
+   * - R14
+     - cba01f6
+     - fixed outline, whole sign-off with ``--release``, SIGNOFF PASS
+     - +23.8 (SS)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,507 (56.1%)
+     - ``r14_fixed_outline_release.rst``
