@@ -839,6 +839,13 @@ def commit():
     run.configure((62, 40), qp_discharge=(40000, 6), qp_meter=(60000, 7))
     run.commit((62, 40), loads=63)
     run.poll((63, 200), STATUS, 0, COMMIT_BUSY)
+
+    # a restart in the interval frame 127 sets the quasi-peak state from the frame's input, so the
+    # strong discharge and meter coefficients that it loads must stay unused there
+    plain_frames(run, 73, patterns, segment_start=False)
+    run.configure((126, 40), qp_discharge=(0xFFF0, 0), qp_meter=(0xFFF0, 0))
+    run.commit((126, 40), loads=127, flags=QP_RESTART)
+    run.poll((127, 200), STATUS, 0, COMMIT_BUSY)
     end = len(run.frames)
     run.read((end, 0), STATUS, LOCKED, ERROR_EVENTS | LOCKED | COMMIT_BUSY)
     run.read((end, 0), START_ERRORS, 0)
