@@ -82,6 +82,7 @@ OP_FORBID_IRQ = 10
 OP_QUIET = 11
 OP_IDLE = 13
 OP_RELOAD_CHECK = 14
+OP_CLEAR_BURST = 20
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -282,6 +283,10 @@ class Run:
 
     def idle(self, at, cycles):
         self.event(at, OP_IDLE, arg=cycles)
+
+    def clear_burst(self, at, bits, writes):
+        """STATUS write-one-to-clear of bits back to back, with irq watched at every clear."""
+        self.event(at, OP_CLEAR_BURST, arg=writes, data=bits)
 
     def reload_check(self, at):
         """COMMIT_BUSY must be seen high, then fall, as a reload is sent and loaded."""
@@ -887,6 +892,17 @@ def backpressure():
     run.write((41, 300), STATUS, HIST_OVERRUN)
     run.read((41, 300), STATUS, 0, HIST_OVERRUN)
     run.forbid_irq((41, 300), True)
+
+    # a swap that waits for many frames, with HIST_OVERRUN cleared back to back from the frame before it
+    plain_frames(run, 30, patterns, segment_start=False)
+    run.ready((50, 0), READY_LOW)
+    run.forbid_irq((56, 480), False)
+    run.clear_burst((56, 480), HIST_OVERRUN, 230)
+    run.ready((66, 256), READY_HIGH)
+    run.write((74, 0), STATUS, HIST_OVERRUN)
+    run.read((74, 0), STATUS, 0, HIST_OVERRUN)
+    run.irq((74, 0), 0)
+    run.forbid_irq((74, 0), True)
     end = len(run.frames)
     run.read((end, 0), STATUS, LOCKED, START_ERROR | CONFIG_ERROR | HIST_OVERRUN | LOCKED)
     return run
