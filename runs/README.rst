@@ -148,3 +148,13 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,507 (56.1%)
      - ``r12_make_signoff_clean.rst``
+   * - R13
+     - 2912c6e
+     - mutant check, default and seed 2 draws
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r13_mutant_survivors.rst``
