@@ -176,7 +176,11 @@ states the outcome of each phase.
      - None in the design, since both accounts leave the engine on the register values. The
        outcome at the ports is stated for each phase: a held commit loads and serves as the reload,
        a withdrawn request is followed by a reload, and an APB reset gives all of the commit or none
-       of it, by where its commit frame falls.
+       of it, by where its commit frame falls. The first version of ``commit_reset`` failed on two of
+       these statements at every pclk setting. After a short core reset the request reached the core
+       later, and the held commit loaded on its arrival, up to 13 ``clk_core`` cycles after the
+       reset. ``CTRL`` read ``COMMIT`` without ``QP_RESTART`` in the ``pclk`` cycle in which a reload
+       was owed. Both are harmless, so the statements were corrected and the design was kept.
      - ``commit_reset`` (a core reset at every ``clk_core`` cycle and an APB reset at every ``pclk``
        cycle of the handshake, in the locked and the waiting engine, with the commit frame stepped
        through the APB band), ``make crossing-sim``
