@@ -1158,13 +1158,17 @@ def hist_saturation_coverage(run):
 
 
 
-# the resets-inside-a-commit run: two configurations apart from each other and from the defaults in every
-# setting that six frames show (averaging weight and scale in the traces, mapping in the readout), with
-# the same interval and window, so that either outcome of an APB reset gives beats at the same places
+# the resets-inside-a-commit run: the core resets switch between two configurations apart from each other
+# and from the defaults in every setting that six frames show (trace interval, averaging weight and scale in
+# the traces, window and mapping in the readout). The APB resets commit a third, the second with the first's
+# interval and window, so that either outcome gives beats at the same places. The quasi-peak coefficients
+# act on the traces from frame 63 only, which six frames do not reach, so they keep their defaults.
 WINDOW_CONFIGS = [
     dict(trace_frames=2, hist_frames=5, avg_shift=2, ref_level=0x3000, row_shift=7, qp_scale=0x3E57),
+    dict(trace_frames=3, hist_frames=6, avg_shift=6, ref_level=0x3400, row_shift=6, qp_scale=0x45A3),
     dict(trace_frames=2, hist_frames=5, avg_shift=6, ref_level=0x3400, row_shift=6, qp_scale=0x45A3),
 ]
+WINDOW_APB_CONFIG = 2
 WINDOW_TRAFFIC_FRAMES = 6
 WINDOW_APB_FRAMES = 11
 WINDOW_APB_COMMIT_FRAME = 5
@@ -1200,21 +1204,24 @@ def commit_reset():
     # one) is cut by the next reset
     templates = [template(WINDOW_TRAFFIC_FRAMES, PAIRS, {0: (config(n), False)}) for n in range(2)]
 
-    # APB reset in the locked engine: the commit of the second configuration with a quasi-peak restart is
+    # APB reset in the locked engine: the commit of the APB configuration with a quasi-peak restart is
     # dropped or loaded in frame 5, and the defaults, committed after the reset, load in frame 6
     defaults = config_of(default_registers())
     dropped = {0: (config(0), False), WINDOW_APB_COMMIT_FRAME + 1: (defaults, False)}
     loaded = dict(dropped)
-    loaded[WINDOW_APB_COMMIT_FRAME] = (config(1), True)
+    loaded[WINDOW_APB_COMMIT_FRAME] = (config(WINDOW_APB_CONFIG), True)
     templates.append(template(WINDOW_APB_FRAMES, WINDOW_APB_TAIL_PAIRS, dropped))
     templates.append(template(WINDOW_APB_FRAMES, WINDOW_APB_TAIL_PAIRS, loaded))
+
+    # APB reset in the waiting engine: the traffic of the APB configuration when its commit has loaded
+    templates.append(template(WINDOW_TRAFFIC_FRAMES, PAIRS, {0: (config(WINDOW_APB_CONFIG), False)}))
     run.window_templates = templates
     return run
 
 
 def write_window_plan(run):
     """plan.hex: the templates (first frame, frames, segment) and the register writes of each configuration."""
-    counts = [WINDOW_TRAFFIC_FRAMES + 1] * 2 + [WINDOW_APB_FRAMES + 1] * 2
+    counts = [WINDOW_TRAFFIC_FRAMES + 1] * 2 + [WINDOW_APB_FRAMES + 1] * 2 + [WINDOW_TRAFFIC_FRAMES + 1]
     lines = []
     for segment, (first, count) in enumerate(zip(run.window_templates, counts)):
         lines.append(f"{first << 32 | count << 16 | segment:016x}")
