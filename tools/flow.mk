@@ -97,17 +97,21 @@ run_clock_check = failed=0; for corner in SS FF; do \
   || { failed=1; tail -3 $(BUILD)/final/clocks_$$corner.log; }; grep '^check_clocks' $(BUILD)/final/clocks_$$corner.log; \
   done; test $$failed -eq 0
 
-# picture of the routed design, drawn by KLayout from the GDS
+# picture of the routed design, drawn by KLayout from the GDS and the DEF
 run_routed_image = QT_QPA_PLATFORM=offscreen SRAM_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
-  GDS=$(abspath $(FINAL_GDS)) IMAGE=$(abspath doc/images/routed.png) $(PYTHON_EXE) flow/routed_image.py \
+  DEF=$(abspath $(FINAL_DEF)) GDS=$(abspath $(FINAL_GDS)) IMAGE=$(abspath doc/images/routed.png) $(PYTHON_EXE) flow/routed_image.py \
   > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
 
 # hand-off views from the final database: abstract and netlist with supply pins, a timing model for each corner
-# in a session of its own, then the views read back in a fresh session
+# in a session of its own, the constraints of each mode written with both corners loaded, then the views read
+# back in fresh sessions; arguments: step, corner, its library corner, mode
+views_log = $(VIEWS)/work/$(1)$(if $(2),_$(2))$(if $(4),_$(4)).log
 run_views = VIEWS_STEP=$(1) CORNER=$(2) LIBERTY='$(if $(3),$(call asap7_liberty,$(3),$(LAYOUT_VT)) $(SRAM_LIBERTY))' \
+  SLOW_LIBERTY='$(call asap7_liberty,SS,$(LAYOUT_VT)) $(SRAM_LIBERTY)' FAST_LIBERTY='$(call asap7_liberty,FF,$(LAYOUT_VT)) $(SRAM_LIBERTY)' \
+  MODE=$(4) MODE_SDC=$(if $(4),constraints/$(TOP).$(4).sdc) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
   TOP=$(TOP) VIEWS_DIR=$(abspath $(VIEWS)) STAGE_ODB=$(abspath $(RESULTS))/6_final.odb \
   STAGE_SHA256=$$(sha256sum $(RESULTS)/6_final.odb | cut -d ' ' -f 1) SDC=$(abspath $(VIEWS_SDC)) \
   SPEF=$(abspath $(VIEWS))/$(TOP).$(2).spef TECH_LEF=$(firstword $(ASAP7_LEFS)) \
-  $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) flow/views.tcl > $(VIEWS)/work/$(1)$(if $(2),_$(2)).log 2>&1; \
-  status=$$?; grep '^views:' $(VIEWS)/work/$(1)$(if $(2),_$(2)).log; \
-  test $$status -eq 0 || { tail -20 $(VIEWS)/work/$(1)$(if $(2),_$(2)).log; echo "views: step $(1) $(2) failed"; exit 1; }
+  $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) flow/views.tcl > $(views_log) 2>&1; \
+  status=$$?; grep '^views:' $(views_log); \
+  test $$status -eq 0 || { tail -20 $(views_log); echo "views: step $(1) $(2) $(4) failed"; exit 1; }
