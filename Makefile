@@ -43,8 +43,8 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 include tools/flow.mk
 
 .PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check routed-image views \
-  signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
-  ci model-test function floorplan-cases
+  signoff-timing signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
+  ci model-test function floorplan-cases views-cases
 all: final
 
 # content stamps: a stage is redone when the sha256 of its inputs and settings changes, whatever the dates
@@ -191,27 +191,69 @@ doc/images/routed.png: $(FINAL_GDS) flow/routed_image.py
 # hand-off views, from the final database and the constraints of each mode
 VIEWS := $(BUILD)/views
 VIEWS_THREADS := 3
-MODE_SDCS := $(wildcard constraints/$(TOP).*.sdc)
-# the timing models are written from a copy of the func constraints without the boundary drive
+MODES := $(patsubst constraints/$(TOP).%.sdc,%,$(wildcard constraints/$(TOP).*.sdc))
+# the timing models are written from the func constraints as handed off, without the boundary drive
 VIEWS_SDC := $(VIEWS)/work/$(TOP).func.model.sdc
+# port slacks of the views' constraints are compared with those of a sign-off run with the timing check
+# (make signoff-timing) on the same final DEF and constraints
+SIGNOFF_TIMING := build/signoff/timing
+SIGNOFF_REPORT ?= $(SIGNOFF_TIMING)/report.json
+PORT_SLACKS = $(PYTHON) scripts/port_slacks.py --signoff $(SIGNOFF_REPORT) --corner slow=SS --corner fast=FF \
+  --input $(FINAL_DEF) $(addprefix --input constraints/$(TOP).,$(addsuffix .sdc,$(MODES)))
+# the views' SPEF is the router's own extraction, not the one that sign-off makes, and one reference pin serves
+# both corners, so port slacks differ by a few picoseconds; a lost reference pin moves them by 150 ps or more
+PORT_SLACK_TOLERANCE_PS := 15
+# the constraints are read back by the static timer alone, one session for each mode, as a chip's timing would
+STA := sta
+# the timer passes no clock edge through an ICG whose SE is held at 1, which would leave every gated register
+# untimed in shift, so the read-back takes copies of the flop libraries without the ICG arcs' when condition
+ICG_WHEN := when : "(ENA) + (!ENA \* SE)";
+readback_liberty = $(foreach lib,$(call asap7_liberty,$(1),$(LAYOUT_VT)),$(if $(findstring _SEQ_,$(lib)),$(abspath \
+  $(VIEWS))/work/liberty/$(notdir $(lib)),$(lib))) $(SRAM_LIBERTY)
 
 views: $(VIEWS)/README
 
-$(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl $(MODE_SDCS)
+$(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl flow/views_readback.tcl scripts/pin_order.py scripts/check_floorplan.py \
+  scripts/port_slacks.py $(wildcard constraints/$(TOP).*.sdc) $(SIGNOFF_REPORT)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/work
+	$(PORT_SLACKS) --paths $(VIEWS)/work/signoff_paths.tsv
 	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
 	cp $(BUILD)/final/$(TOP).v $(VIEWS)/$(TOP).v
 	cp $(BUILD)/final/$(TOP).spef $(VIEWS)/$(TOP).slow.spef
 	cp $(BUILD)/final/$(TOP).spef $(VIEWS)/$(TOP).fast.spef
-	cp $(MODE_SDCS) $(VIEWS)/
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
+	$(foreach mode,$(MODES),$(call run_views,constraints,,,$(mode));)
+	grep -v '^set_driving_cell' $(VIEWS)/$(TOP).func.sdc > $(VIEWS_SDC)
 	@if grep -n 'set_driving_cell' $(VIEWS_SDC); then echo "views: the model's constraints still set a driving cell"; exit 1; fi
+	$(PYTHON) scripts/pin_order.py --def $(FINAL_DEF) --source $(FINAL_DEF) --out $(VIEWS)/$(TOP).pins
 	$(call run_views,abstract)
 	$(call run_views,model,slow,SS)
 	$(call run_views,model,fast,FF)
+	$(PYTHON) scripts/pin_order.py --check $(VIEWS)/$(TOP).pins --lef $(VIEWS)/$(TOP).lef > $(VIEWS)/work/pin_order.txt \
+	  || { cat $(VIEWS)/work/pin_order.txt; exit 1; }
+	@cat $(VIEWS)/work/pin_order.txt
+	mkdir -p $(VIEWS)/work/liberty
+	for lib in $(call asap7_liberty,SS,$(LAYOUT_VT)) $(call asap7_liberty,FF,$(LAYOUT_VT)); do \
+	  case $$lib in *_SEQ_*) sed '/$(ICG_WHEN)/d' $$lib > $(VIEWS)/work/liberty/$$(basename $$lib);; esac; \
+	done
+	@failed=0; pids=""; for mode in $(MODES); do \
+	  TOP=$(TOP) VIEWS_DIR=$(abspath $(VIEWS)) MODE=$$mode SIGNOFF_PATHS=$(abspath $(VIEWS))/work/signoff_paths.tsv \
+	    SLOW_LIBERTY='$(call readback_liberty,SS)' FAST_LIBERTY='$(call readback_liberty,FF)' \
+	    $(STA) -no_splash -exit flow/views_readback.tcl > $(VIEWS)/work/readback_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h '^views:' $(VIEWS)/work/readback_*.log; \
+	test $$failed -eq 0 || { tail -n 20 $(VIEWS)/work/readback_*.log; echo "views: read-back failed"; exit 1; }
+	$(PORT_SLACKS) --readback $(foreach mode,$(MODES),$(VIEWS)/work/readback_$(mode).tsv) \
+	  --spef $(VIEWS)/$(TOP).slow.spef --tolerance-ps $(PORT_SLACK_TOLERANCE_PS) --out $(VIEWS)/work/port_slacks.txt
 	$(call run_views,check)
 	@cat $@
+
+$(SIGNOFF_REPORT):
+	@echo "views: no sign-off timing report at $@; run make signoff-timing on this build first"; exit 1
+
+# the sign-off command's timing check alone, for the views' port slacks
+signoff-timing: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only timing --out $(SIGNOFF_TIMING) -j 4
 
 # sign-off: the whole flow to GDS, the sign-off command on every check, mode and corner, and the project's own
 # checks; every step runs, and the count of failed ones decides
@@ -240,6 +282,9 @@ function:
 
 floorplan-cases:
 	$(PYTHON) tests/cases/run_floorplan_cases.py
+
+views-cases:
+	$(PYTHON) tests/cases/run_views_cases.py
 
 # CI: through global placement, then the flow's own checks
 ci-flow: $(GPLACE_DEF)

@@ -12,6 +12,7 @@ steps=(
   "place"
   "fpcheck"
   "floorplan-cases"
+  "views-cases"
   "reset-sim"
   "scan-sim"
 )

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Runs the hand-off views' own comparisons on their cases.
+
+Pin order: pin_order_abstract.lef is an abstract written for floorplan_good.def, with its die and its 15 pins.
+The pin order written from floorplan_good.def must match it, and the one written from floorplan_pin_moved.def,
+where hist_data[63] sits in the FFT stream, must not.
+
+Port slacks: ../fixtures/port_slacks_report.json holds the func slack items of a sign-off timing run.
+port_slacks_readback.tsv is the func read-back of the views' constraints on the same layout, and
+port_slacks_no_reference.tsv the read-back of the same constraints with every -reference_pin removed, which
+counts the port budgets from the clock's source instead of the mean arrival at the registers and must fail.
+"""
+
+import os
+import subprocess
+import sys
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+SCRIPTS = os.path.join(ROOT, "scripts")
+
+
+def run(arguments):
+    result = subprocess.run([sys.executable] + arguments, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def pin_order(work, case):
+    table = os.path.join(work, case + ".pins")
+    status, output = run([os.path.join(SCRIPTS, "pin_order.py"), "--def", os.path.join(HERE, case),
+                          "--source", case, "--out", table])
+    if status:
+        return status, output
+    return run([os.path.join(SCRIPTS, "pin_order.py"), "--check", table,
+                "--lef", os.path.join(HERE, "pin_order_abstract.lef")])
+
+
+def port_slacks(readback):
+    return run([os.path.join(SCRIPTS, "port_slacks.py"),
+                "--signoff", os.path.join(ROOT, "tests", "fixtures", "port_slacks_report.json"),
+                "--corner", "slow=SS", "--corner", "fast=FF", "--readback", os.path.join(HERE, readback),
+                "--tolerance-ps", "15"])
+
+
+def main():
+    results = []
+    with tempfile.TemporaryDirectory() as work:
+        status, output = pin_order(work, "floorplan_good.def")
+        results.append(("pin order of floorplan_good.def matches the abstract",
+                        status == 0 and "pin_order: PASS" in output, output))
+        status, output = pin_order(work, "floorplan_pin_moved.def")
+        refused = [line for line in output.splitlines() if line.startswith("pin_order: FAIL hist_data[63]")]
+        results.append(("pin order of floorplan_pin_moved.def is refused at hist_data[63]",
+                        status == 1 and bool(refused), output))
+    status, output = port_slacks("port_slacks_readback.tsv")
+    results.append(("port slacks of the read-back agree with sign-off", status == 0 and "port_slacks: PASS" in output,
+                    output))
+    status, output = port_slacks("port_slacks_no_reference.tsv")
+    results.append(("port slacks without reference pins are refused", status == 1 and "port_slacks: FAIL" in output,
+                    output))
+
+    failed = 0
+    for text, ok, output in results:
+        print("%s: %s" % ("ok" if ok else "not ok", text))
+        if not ok:
+            failed += 1
+            print(output)
+    print("%d passed, %d failed" % (len(results) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
