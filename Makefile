@@ -185,7 +185,7 @@ pin-check: $(FINAL_DEF)
 
 routed-image: doc/images/routed.png
 
-doc/images/routed.png: $(FINAL_GDS) flow/routed_image.py
+doc/images/routed.png: $(FINAL_DEF) $(FINAL_GDS) flow/routed_image.py
 	$(run_routed_image)
 
 # hand-off views, from the final database and the constraints of each mode
