@@ -18,7 +18,7 @@ during reset.
 Port timing
 -----------
 
-The block's port budgets count from the mean clock arrival at its port registers. The chip must meet
+The block's port budgets count from the mean clock arrival at its registers. The chip must meet
 them at its side:
 
 .. list-table::
@@ -50,6 +50,92 @@ them at its side:
      - 4 ns in ``shift``
 
 Every port is timed with a BUFx4 driver and a 10 fF load.
+
+Layout
+------
+
+The block is 259.416 x 174.960 um. The six SRAMs stand in one row along the north edge, in three
+facing pairs with a channel inside each pair, and the logic band fills the south part. The pictures
+show the R12 layout after placement (SRAMs in blue, scan flip-flops in red, other cells in green, pins
+in yellow) and after routing (SRAM outlines in white, channels in orange, M2 to M4 wiring density in
+blue, M5 to M7 dimmed, pins in yellow).
+
+.. image:: images/placed.png
+   :width: 48%
+
+.. image:: images/routed.png
+   :width: 48%
+
+Pin order
+---------
+
+Every signal pin is on M5 along the south edge or on M7 along the north edge, in the order of the
+acquisition spine. ``make views`` writes the pin order (``tignish_spe.pins``) from the final DEF, one
+row for each port with its group, direction, edge, layer, centre and rank from the west end of its
+edge. The views check compares every row with the pin of the LEF abstract and fails on any
+difference. The groups below are taken from that file for the R12 layout. Pins lie on the routing
+tracks, so neighbouring pins are one or two track steps apart and the pitch is given as a mean with
+its range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Ports
+     - Edge
+     - Span (um)
+     - Pitch (um)
+     - Layer
+   * - FFT stream (``fft_*``)
+     - 79
+     - south
+     - 3.132 to 79.980
+     - 0.985 (0.960 to 1.008)
+     - M5
+   * - ``clk_core``, ``rst_core_n``
+     - 2
+     - south
+     - 84.876 to 85.884
+     - 1.008
+     - M5
+   * - trace stream (``trace_*``)
+     - 98
+     - south
+     - 90.780 to 186.348
+     - 0.985 (0.960 to 1.008)
+     - M5
+   * - histogram readout (``hist_*``)
+     - 67
+     - south
+     - 191.244 to 256.284
+     - 0.985 (0.960 to 1.008)
+     - M5
+   * - ``pclk``, ``presetn``
+     - 2
+     - north
+     - 66.896 to 67.792
+     - 0.896
+     - M7
+   * - APB
+     - 88
+     - north
+     - 72.464 to 153.424
+     - 0.931 (0.896 to 0.960)
+     - M7
+   * - ``irq``
+     - 1
+     - north
+     - 158.096
+     - 
+     - M7
+   * - scan (``scan_*``)
+     - 33
+     - north
+     - 162.768 to 192.528
+     - 0.930 (0.896 to 0.960)
+     - M7
+
+Spans are pin centres from the block's south-west corner. The block is 259.416 x 174.960 um.
 
 Bring-up
 --------
@@ -84,9 +170,91 @@ resets are held inactive. ``scan_en`` must be 0 in functional use.
 Views
 -----
 
-The hand-off views are the GDS, the LEF abstract, Liberty timing views at the slow and fast corners,
-the netlist, SPEF and the SDC of each mode, built by ``make views`` from the routed database. Each
-timing model is written in a session with only its corner loaded, from the ``func`` constraints
-without the driving cell, and includes the block's 5% derates and the 10% on the SRAMs. Both SPEF
-files come from the one set of ASAP7 extraction rules. Timing figures that involve the SRAMs rest on
-their typical-only timing view, at both corners, and are estimates.
+The hand-off views are the GDS, the LEF abstract, the pin order, Liberty timing views at the slow and
+fast corners, the netlist, SPEF and the SDC of each mode, built by ``make views`` from the routed
+database. ``make views`` compares port slacks with a sign-off timing run on the same layout and
+constraints, so ``make signoff-timing`` must have run first. Each timing model is written in a session
+with only its corner loaded, from the ``func`` constraints without the driving cell, and includes the
+block's 5% derates and the 10% on the SRAMs. Both SPEF files come from the one set of ASAP7 extraction
+rules. Timing figures that involve the SRAMs rest on their typical-only timing view, at both corners,
+and are estimates.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints in ``constraints/`` set their port budgets through the sign-off command's helper,
+which measures the mean clock arrival at the registers, so they load only where that helper is
+installed. ``make views`` reads each mode's file once on the final database with both corners loaded
+and writes it back as plain SDC. Every input and output delay then carries a ``-reference_pin`` on the
+register clock pin nearest the mean at both corners, and the file sources nothing. Its comment lines
+name the two pins and their offsets from the mean, which are 0.7 ps for ``clk_core`` and 0.1 ps for
+``pclk`` at both corners in the R12 layout. A timer that drops the reference pins counts the budgets
+from the clock port instead.
+
+OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, because of the when condition on
+the ICG's clock arcs in the ASAP7 flop libraries. In ``shift`` every register behind a clock gate is
+then untimed. The views check reads the flop libraries without that condition, and a chip's timing in
+OpenSTA needs the same change.
+
+The views check reads each mode's SDC back in OpenSTA alone, on the netlist, the SPEF and the cell
+libraries, and times again the port paths that the sign-off run reports as its worst. For the R12
+layout (``make signoff-timing`` and ``make views`` on this layout), the slacks were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Path
+     - Sign-off SS (ps)
+     - Views SS (ps)
+     - Sign-off FF (ps)
+     - Views FF (ps)
+   * - ``func``
+     - output setup, ``hist_data[52]``
+     - 183.5
+     - 186.9
+     - 361.6
+     - 362.3
+   * - ``func``
+     - output hold, ``trace_data[14]``
+     - 131.9
+     - 134.4
+     - 59.3
+     - 61.2
+   * - ``func``
+     - input hold, ``scan_in[9]``
+     - 19.0
+     - 19.1
+     - 8.0
+     - 7.0
+   * - ``shift``
+     - input setup, ``paddr`` to ``u_apb.start_errors[6]``
+     - 4669.1
+     - 4662.4
+     - 5187.0
+     - 5191.9
+   * - ``shift``
+     - output setup, ``paddr[7]`` to ``prdata[0]``
+     - 914.3
+     - 901.6
+     - 1306.0
+     - 1302.0
+   * - ``shift``
+     - output hold, ``trace_data[14]``
+     - 131.9
+     - 134.4
+     - 59.3
+     - 61.2
+   * - ``shift``
+     - input hold, ``scan_in[9]``
+     - 19.0
+     - 19.1
+     - 8.0
+     - 7.0
+
+The ``clk_core`` ports agree within 3.3 ps and the ``pclk`` paths within 12.7 ps. The differences come
+from the parasitics. The views' SPEF is the router's own extraction, with 81.52 pF of wire capacitance,
+where the sign-off run extracts the layout again and finds 75.67 pF, and the mean ``clk_core`` arrival
+at SS is 294.3 ps on the views' SPEF against 297.5 ps in sign-off. The check fails where a port slack
+differs by more than 15 ps. Without the reference pins the same read-back differs by 148.5 to 316.5 ps. The
+tightest port figure in the views is the ``scan_in`` hold at FF, 7.0 ps against 8.0 ps in sign-off.
