@@ -194,10 +194,10 @@ VIEWS_THREADS := 3
 MODES := $(patsubst constraints/$(TOP).%.sdc,%,$(wildcard constraints/$(TOP).*.sdc))
 # the timing models are written from the func constraints as handed off, without the boundary drive
 VIEWS_SDC := $(VIEWS)/work/$(TOP).func.model.sdc
-# port slacks of the views' constraints are compared with those of a sign-off run with the timing check
-# (make signoff-timing) on the same final DEF and constraints
+# port slacks of the views' constraints are compared with those of a sign-off run on the same final DEF and
+# constraints: the whole run of make signoff where there is one, else the timing check alone (make signoff-timing)
 SIGNOFF_TIMING := build/signoff/timing
-SIGNOFF_REPORT ?= $(SIGNOFF_TIMING)/report.json
+SIGNOFF_REPORT ?= $(firstword $(wildcard build/signoff/$(TOP)/report.json) $(SIGNOFF_TIMING)/report.json)
 PORT_SLACKS = $(PYTHON) scripts/port_slacks.py --signoff $(SIGNOFF_REPORT) --corner slow=SS --corner fast=FF \
   --input $(FINAL_DEF) $(addprefix --input constraints/$(TOP).,$(addsuffix .sdc,$(MODES)))
 # the views' SPEF is the router's own extraction, not the one that sign-off makes, and one reference pin serves
@@ -249,7 +249,7 @@ $(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl flow/views_readback.tc
 	@cat $@
 
 $(SIGNOFF_REPORT):
-	@echo "views: no sign-off timing report at $@; run make signoff-timing on this build first"; exit 1
+	@echo "views: no sign-off report at $@; run make signoff or make signoff-timing on this build first"; exit 1
 
 # the sign-off command's timing check alone, for the views' port slacks
 signoff-timing: $(FINAL_DEF) $(FINAL_GDS)
