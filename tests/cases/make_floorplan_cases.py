@@ -4,12 +4,14 @@
 floorplan_good.def keeps the die, the bottom and top rows, the six SRAMs, two pins of each group and the
 channel blockages. floorplan_pin_moved.def moves hist_data[63] from the east end of the south edge into
 the FFT stream, and floorplan_die_moved.def widens the die by one placement site; the check must refuse
-both. Usage: make_floorplan_cases.py build/flow/floorplan/tignish_spe.def
+both. With --lef, the abstract of the same build is cut to those pins as pin_order_abstract.lef, the
+views' pin order case. Usage:
+make_floorplan_cases.py build/flow/floorplan/tignish_spe.def [--lef build/flow/views/tignish_spe.lef]
 """
 
+import argparse
 import os
 import re
-import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 PINS = ["fft_valid", "fft_q1[17]", "clk_core", "rst_core_n", "trace_valid", "trace_data[95]", "hist_valid",
@@ -43,8 +45,24 @@ def reduce(text):
     return out
 
 
+def reduce_lef(text):
+    head = re.search(r"^VERSION.*?^  SIZE[^\n]*\n", text, re.S | re.M).group(0)
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\n.*?^  END \1\n", text, re.S | re.M):
+        if match.group(1) in PINS:
+            pins[match.group(1)] = match.group(0)
+    missing = sorted(set(PINS) - set(pins))
+    if missing:
+        raise ValueError("the abstract lacks pins %s" % missing)
+    return head + "".join(pins[name] for name in sorted(pins)) + "END tignish_spe\nEND LIBRARY\n"
+
+
 def main():
-    text = open(sys.argv[1]).read()
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef")
+    arguments = parser.parse_args()
+    text = open(arguments.def_file).read()
     good = reduce(text)
     fft_x = re.search(r"- fft_q1\[17\] .*?FIXED \( (\d+) ", good, re.S).group(1)
     moved = re.sub(r"(- hist_data\[63\] .*?FIXED \( )\d+", lambda match: match.group(1) + str(int(fft_x) - 40000), good,
@@ -55,6 +73,9 @@ def main():
                           ("floorplan_die_moved.def", wider)):
         with open(os.path.join(HERE, name), "w") as handle:
             handle.write(content)
+    if arguments.lef:
+        with open(os.path.join(HERE, "pin_order_abstract.lef"), "w") as handle:
+            handle.write(reduce_lef(open(arguments.lef).read()))
 
 
 if __name__ == "__main__":

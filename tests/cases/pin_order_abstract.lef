@@ -8,13 +8,13 @@ END UNITS
 MACRO tignish_spe
   FOREIGN tignish_spe 0 0 ;
   CLASS BLOCK ;
-  SIZE 260.442 BY 174.960 ;
+  SIZE 259.416 BY 174.96 ;
   PIN clk_core
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.2 0 85.224 0.084 ;
+        RECT  84.864 0 84.888 0.084 ;
     END
   END clk_core
   PIN fft_q1[17]
@@ -22,7 +22,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.256 0 80.28 0.084 ;
+        RECT  79.968 0 79.992 0.084 ;
     END
   END fft_q1[17]
   PIN fft_valid
@@ -38,7 +38,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  257.28 0 257.304 0.084 ;
+        RECT  256.272 0 256.296 0.084 ;
     END
   END hist_data[63]
   PIN hist_valid
@@ -46,7 +46,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  192 0 192.024 0.084 ;
+        RECT  191.232 0 191.256 0.084 ;
     END
   END hist_valid
   PIN irq
@@ -54,7 +54,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  158.72 174.89 158.752 174.96 ;
+        RECT  158.08 174.89 158.112 174.96 ;
     END
   END irq
   PIN paddr[0]
@@ -62,7 +62,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  72.704 174.89 72.736 174.96 ;
+        RECT  72.448 174.89 72.48 174.96 ;
     END
   END paddr[0]
   PIN pclk
@@ -70,7 +70,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  67.136 174.89 67.168 174.96 ;
+        RECT  66.88 174.89 66.912 174.96 ;
     END
   END pclk
   PIN presetn
@@ -78,7 +78,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  68.032 174.89 68.064 174.96 ;
+        RECT  67.776 174.89 67.808 174.96 ;
     END
   END presetn
   PIN pslverr
@@ -86,7 +86,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  154.048 174.89 154.08 174.96 ;
+        RECT  153.408 174.89 153.44 174.96 ;
     END
   END pslverr
   PIN rst_core_n
@@ -94,7 +94,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.208 0 86.232 0.084 ;
+        RECT  85.872 0 85.896 0.084 ;
     END
   END rst_core_n
   PIN scan_en
@@ -102,7 +102,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  163.392 174.89 163.424 174.96 ;
+        RECT  162.752 174.89 162.784 174.96 ;
     END
   END scan_en
   PIN scan_out[15]
@@ -110,7 +110,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  193.28 174.89 193.312 174.96 ;
+        RECT  192.512 174.89 192.544 174.96 ;
     END
   END scan_out[15]
   PIN trace_data[95]
@@ -118,7 +118,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  187.056 0 187.08 0.084 ;
+        RECT  186.336 0 186.36 0.084 ;
     END
   END trace_data[95]
   PIN trace_valid
@@ -126,7 +126,7 @@ MACRO tignish_spe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.152 0 91.176 0.084 ;
+        RECT  90.768 0 90.792 0.084 ;
     END
   END trace_valid
 END tignish_spe

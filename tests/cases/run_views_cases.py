@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Runs the hand-off views' own comparisons on their cases.
 
-Pin order: pin_order_abstract.lef is an abstract written for floorplan_good.def, with its die and its 15 pins.
+Pin order: pin_order_abstract.lef is the abstract of the build that floorplan_good.def comes from, cut to its
+15 pins by make_floorplan_cases.py.
 The pin order written from floorplan_good.def must match it, and the one written from floorplan_pin_moved.def,
 where hist_data[63] sits in the FFT stream, must not.
 
