@@ -259,7 +259,11 @@ signoff-timing: $(FINAL_DEF) $(FINAL_GDS)
 # checks; every step runs, and the count of failed ones decides
 OWN_CHECKS := scan-sim reset-sim crossing-sim clock-check cell-check pin-check
 # RELEASE=1 applies the release bars, under which the extra bench counts for neither coverage nor mutants and no
-# item may stand open; RECORD=1 records the run's figures in runs/signoff.csv
+# item may stand open; RECORD=1 records the run's figures in runs/signoff.csv. A release compares its figures with
+# the record, so the two need runs of their own.
+ifneq ($(and $(RELEASE),$(RECORD)),)
+$(error RELEASE and RECORD need sign-off runs of their own: record first, then run the release)
+endif
 SIGNOFF_OPTIONS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
 signoff-run: $(FINAL_DEF) $(FINAL_GDS)

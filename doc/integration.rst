@@ -249,8 +249,9 @@ Views
 
 The hand-off views are the GDS, the LEF abstract, the pin order, Liberty timing views at the slow and
 fast corners, the netlist, SPEF and the SDC of each mode, built by ``make views`` from the routed
-database. ``make views`` compares port slacks with a sign-off timing run on the same layout and
-constraints, so ``make signoff-timing`` must have run first. Each timing model is written in a session
+database. ``make views`` compares port slacks with a sign-off run on the same layout and
+constraints, so ``make signoff`` (or ``make signoff-timing``, the timing check alone) must have run
+first. Each timing model is written in a session
 with only its corner loaded, from the ``func`` constraints without the driving cell, and includes the
 block's 5% derates and the 10% on the SRAMs. Both SPEF files come from the one set of ASAP7 extraction
 rules. Timing figures that involve the SRAMs rest on their typical-only timing view, at both corners,
