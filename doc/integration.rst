@@ -56,7 +56,7 @@ Layout
 
 The block is 259.416 x 174.960 um. The six SRAMs stand in one row along the north edge, in three
 facing pairs with a channel inside each pair, and the logic band fills the south part. The pictures
-show the R12 layout after placement (SRAMs in blue, scan flip-flops in red, other cells in green, pins
+show the layout of release 1.0 (run R15, the same as R12) after placement (SRAMs in blue, scan flip-flops in red, other cells in green, pins
 in yellow) and after routing (SRAM outlines in white, channels in orange, M2 to M4 wiring density in
 blue, M5 to M7 dimmed, pins in yellow).
 
@@ -73,7 +73,7 @@ Every signal pin is on M5 along the south edge or on M7 along the north edge, in
 acquisition spine. ``make views`` writes the pin order (``tignish_spe.pins``) from the final DEF, one
 row for each port with its group, direction, edge, layer, centre and rank from the west end of its
 edge. The views check compares every row with the pin of the LEF abstract and fails on any
-difference. The groups below are taken from that file for the R12 layout. Pins lie on the routing
+difference. The groups below are taken from that file in run R15. Pins lie on the routing
 tracks, so neighbouring pins are one or two track steps apart and the pitch is given as a mean with
 its range.
 
@@ -161,7 +161,7 @@ chip must hold its drop at the block's straps to the share of the rail it keeps 
 
 The sign-off run's power comes from the sustained workload (``workload`` run, one frame per 512
 cycles, a busy band) simulated on the final netlist at 904 ps, with extracted parasitics and the
-typical corner (TT, 0.7 V, 25 C). In run R14 it is 67.3 mW. The split below is taken from that
+typical corner (TT, 0.7 V, 25 C). In run R15 it is 67.3 mW. The split below is taken from that
 run's instance report by ``scripts/power_split.py``:
 
 .. list-table::
@@ -218,7 +218,7 @@ chain inverts the data once per flip-flop, and a chain of odd length inverts fro
 ``scan_out``. No inverter lies between the flip-flops. In shift ``scan_en`` is 1, both clocks run at
 10 ns and both resets are held inactive. ``scan_en`` must be 0 in functional use.
 
-The chains of the final netlist of run R14, as traced by ``make scan-sim`` (``build/sim/chains.txt``),
+The chains of the final netlist of run R15, as traced by ``make scan-sim`` (``build/sim/chains.txt``),
 which also shifts a 0-1 pattern and random bits through every chain in simulation:
 
 .. list-table::
@@ -266,7 +266,7 @@ installed. ``make views`` reads each mode's file once on the final database with
 and writes it back as plain SDC. Every input and output delay then carries a ``-reference_pin`` on the
 register clock pin nearest the mean at both corners, and the file sources nothing. Its comment lines
 name the two pins and their offsets from the mean, which are 0.7 ps for ``clk_core`` and 0.1 ps for
-``pclk`` at both corners in the R12 layout. A timer that drops the reference pins counts the budgets
+``pclk`` at both corners in run R15. A timer that drops the reference pins counts the budgets
 from the clock port instead.
 
 OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, because of the when condition on
@@ -275,8 +275,8 @@ then untimed. The views check reads the flop libraries without that condition, a
 OpenSTA needs the same change.
 
 The views check reads each mode's SDC back in OpenSTA alone, on the netlist, the SPEF and the cell
-libraries, and times again the port paths that the sign-off run reports as its worst. For the R12
-layout (``make signoff-timing`` and ``make views`` on this layout), the slacks were:
+libraries, and times again the port paths that the sign-off run reports as its worst. In run R15
+(``make signoff RELEASE=1``, then ``make views``), the slacks were:
 
 .. list-table::
    :header-rows: 1

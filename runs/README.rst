@@ -168,3 +168,13 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,507 (56.1%)
      - ``r14_fixed_outline_release.rst``
+   * - R15
+     - c2f58fe
+     - release 1.0: ``make signoff RELEASE=1`` from a clean checkout, SIGNOFF PASS; views; CI
+     - +23.8 (SS)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,507 (56.1%)
+     - ``r15_release_1_0.rst``
