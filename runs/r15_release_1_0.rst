@@ -57,3 +57,7 @@ one run, which the sign-off command refuses (``SIGNOFF ERROR: CI and releases co
 the record; write it in a run of its own``); commit c2f58fe makes the Makefile refuse the
 combination. A release run already under way on b84cf3f was stopped, since its commit could not be
 the release.
+
+The figures were then recorded in a run of their own on the same build (``make signoff-run
+RECORD=1``, SIGNOFF PASS with 28 checks and the record written, 28 minutes). The written
+``runs/signoff.csv`` equals the committed one, so the record is unchanged.
