@@ -70,21 +70,21 @@ run_equivalence = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in \
 # poppy starts every register and memory unknown; each bench raises $error on a failure, which sets the exit
 # status, and prints its verdict last
 POPPY := poppy
-SIM_MODELS := tb/fakeram7_256x256.sv tb/clock_gate_cell.sv
+SIM_MODELS := $(TB_DIR)fakeram7_256x256.sv $(TB_DIR)clock_gate_cell.sv
 poppy_sim = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1
 sim_verdict = status=$$?; grep -E '^($(2)|$(3))' $(1); \
   if test $$status -ne 0 || ! grep -q '^$(3) PASS' $(1); then tail -20 $(1); echo "$(1): failed"; exit 1; fi
 
-run_reset_sim = mkdir -p $(SIM_DIR) && $(poppy_sim) --top reset_sim_tb $(2) $(SIM_MODELS) tb/reset_sim_tb.sv +seed=1 \
+run_reset_sim = mkdir -p $(SIM_DIR) && $(poppy_sim) --top reset_sim_tb $(2) $(SIM_MODELS) $(TB_DIR)reset_sim_tb.sv +seed=1 \
   > $(SIM_DIR)/reset_sim_$(1).log 2>&1; $(call sim_verdict,$(SIM_DIR)/reset_sim_$(1).log,reset_sim,RESET SIM)
 
 # one run of the self-checking bench at the given plusargs, on two threads so that two can run side by side;
 # it passes on its verdict line and a zero exit status
 bench_sim = $(POPPY) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --seed 1
-run_bench = $(bench_sim) --top tignish_spe_tb $(RTL_FILES) $(SIM_MODELS) tb/tignish_spe_tb.sv $(2) > $(1) 2>&1 \
+run_bench = $(bench_sim) --top tignish_spe_tb $(RTL_FILES) $(SIM_MODELS) $(TB_DIR)tignish_spe_tb.sv $(2) > $(1) 2>&1 \
   && grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1)
 
-run_scan_sim = $(poppy_sim) --top scan_shift_tb $(SIM_NETLIST) $(SIM_CELLS) $(SIM_MODELS) tb/scan_shift_tb.sv \
+run_scan_sim = $(poppy_sim) --top scan_shift_tb $(SIM_NETLIST) $(SIM_CELLS) $(SIM_MODELS) $(TB_DIR)scan_shift_tb.sv \
   +chains=$(SIM_DIR)/chains.hex +seed=1 > $(SIM_DIR)/scan_sim.log 2>&1; \
   $(call sim_verdict,$(SIM_DIR)/scan_sim.log,scan_sim,SCAN SIM)
 
