@@ -25,6 +25,9 @@ DESIGN_DIR := $(dir $(DESIGN_JSON))
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(addprefix $(DESIGN_DIR),$(shell $(PYTHON) -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))))
 
+# benches of the same sources: those of a patched copy sit beside its RTL
+TB_DIR := $(DESIGN_DIR)tb/
+
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 ORFS_WORK := $(BUILD)/orfs
@@ -363,3 +366,27 @@ crossing-sim:
 	  done; \
 	done; \
 	echo "crossing-sim: $$failed of $$runs runs failed"; test $$failed -eq 0
+
+# release 1.1 as an ECO on the routed database of release 1.0: the patches in eco/ are applied to a copy of the
+# sources, which is synthesized; sign-off reads the copy through a design description with paths from the root
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null)
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO)/design.json
+
+$(ECO)/src.sha256: FORCE
+	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES),)
+
+$(ECO)/design.json: $(ECO)/src.sha256
+	rm -rf $(ECO_SRC) $@
+	mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do echo "eco: $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	sed 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@
+
+eco-synth: $(ECO)/design.json
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_SRC)/design.json BUILD=$(ECO)/flow
