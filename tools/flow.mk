@@ -121,3 +121,10 @@ run_views = VIEWS_STEP=$(1) CORNER=$(2) LIBERTY='$(if $(3),$(call asap7_liberty,
   $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) flow/views.tcl > $(views_log) 2>&1; \
   status=$$?; grep '^views:' $(views_log); \
   test $$status -eq 0 || { tail -20 $(views_log); echo "views: step $(1) $(2) $(4) failed"; exit 1; }
+
+# the ECO stage, in the flow's environment; the flow's run target pipes its log through tee, so success is read
+# from the script's last line
+run_eco = ECO_START_ODB=5_eco_start.odb ECO_START_SDC=5_eco_start.sdc ECO_CONES=$(abspath $(ECO_CONES)) \
+  ECO_REPORT_DIR=$(abspath $(BUILD))/eco $(run_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
+  > $(BUILD)/eco/eco.log 2>&1; grep '^eco:' $(BUILD)/eco/eco.log; \
+  grep -q '^eco: done' $(BUILD)/eco/eco.log || { tail -30 $(BUILD)/eco/eco.log; echo "eco: the stage failed"; exit 1; }
