@@ -12,7 +12,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 FUNC_SDC := constraints/tignish_spe.func.sdc
 FLOW_CONFIG := flow/config.mk
-SIGNOFF_CONFIG := signoff/tignish_spe.toml
+SIGNOFF_CONFIG := signoff/tignish_spe$(if $(ECO_STAGE),_eco).toml
 
 SYNTH_VT := RVT LVT
 LAYOUT_VT := $(shell sed -n "s/^export ASAP7_USE_VT = //p" $(FLOW_CONFIG))
@@ -70,6 +70,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
 	@cat $(SYNTH_DIR)/summary.txt
 
+ifeq ($(ECO_STAGE),)
 # floorplan: outline, scan swap, pins, macros, taps and power grid
 floorplan: $(FLOORPLAN_DEF)
 
@@ -150,6 +151,28 @@ $(ROUTE_DEF): $(BUILD)/route/inputs.sha256
 	rm -f $@
 	$(run_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$(RESULTS)/5_route.odb,$@)
+
+else
+# the ECO stage: the previous release's routed database takes the fan-in cones of the changed endpoints from the
+# synthesis of the patched copy, and is routed again where they touch it
+START_RESULTS := build/flow/orfs/results/asap7/$(TOP)/base
+FLOORPLAN_DEF := build/flow/floorplan/$(TOP).def
+ECO_CONES := $(BUILD)/eco/cones.tsv
+
+$(BUILD)/route/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(START_RESULTS)/6_final.odb $(START_RESULTS)/6_final.sdc $(SYNTH_NETLIST) eco/endpoints.txt \
+	  scripts/eco_cones.py flow/eco.tcl $(FLOW_CONFIG),$(value run_orfs) $(value run_eco) $(THREADS))
+
+$(ROUTE_DEF): $(BUILD)/route/inputs.sha256
+	rm -f $@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	mkdir -p $(RESULTS) $(BUILD)/eco
+	$(PYTHON) scripts/eco_cones.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(ASAP7_LEFS)) \
+	  --endpoints eco/endpoints.txt --out $(ECO_CONES)
+	cp $(START_RESULTS)/6_final.odb $(RESULTS)/5_eco_start.odb
+	cp $(START_RESULTS)/6_final.sdc $(RESULTS)/5_eco_start.sdc
+	$(run_eco)
+	$(call write_def,$(RESULTS)/5_route.odb,$@)
+endif
 
 # final database, netlist and parasitics, and the GDS merged with the cells' layouts
 final: $(FINAL_DEF) $(FINAL_GDS)
@@ -321,7 +344,7 @@ clean:
 
 # simulation checks on the RTL and a layout netlist, the final one once it exists, else the placed one:
 # a four-state reset simulation, and a scan shift through every chain
-SIM_DIR ?= build/sim
+SIM_DIR ?= $(if $(ECO_STAGE),build/eco/sim,build/sim)
 SIM_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(GPLACE_NETLIST))
 SIM_THREADS ?= 4
 SIM_CELLS := $(SIM_DIR)/cells.v
@@ -386,7 +409,14 @@ $(ECO)/design.json: $(ECO)/src.sha256
 	mkdir -p $(ECO_SRC)
 	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do echo "eco: $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	sed 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@
+	sed 's#"\(rtl\|tb\|model\|tests\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@
 
 eco-synth: $(ECO)/design.json
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_SRC)/design.json BUILD=$(ECO)/flow
+	$(ECO_MAKE) synth
+
+# the ECO's own make: the stage chain from the patched synthesis, with the previous release's database as start
+ECO_MAKE = $(MAKE) --no-print-directory ECO_STAGE=1 BUILD=$(ECO)/flow DESIGN_JSON=$(ECO_SRC)/design.json
+
+.PHONY: eco
+eco: $(FINAL_DEF) $(FINAL_GDS) $(ECO)/design.json
+	$(ECO_MAKE) final
