@@ -11,3 +11,32 @@ gds = "build/eco/flow/final/tignish_spe.gds"
 top = "tignish_spe_tb"
 files = ["tb/fakeram7_256x256.sv", "build/eco/src/tb/tignish_spe_tb.sv"]
 plusargs = ["+test=hist_saturation"]
+
+# the ECO against the routed database of release 1.0, which make rebuilds from the frozen sources
+[frozen]
+start = "build/flow/final/tignish_spe.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# goals, from the size of the patch's cones: 61 gates and one flip-flop of the patched synthesis, at most one repair
+# buffer for every fourth of them, and no more removed than the 88 gates that the old cones of irq and prdata[1:0]
+# hold in the 1.0 netlist besides their port buffers; a rerouted net for each net of the cones and each leaf that
+# they load, and as many again for neighbours that the router moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 78
+
+[[goal]]
+figure = "cells_removed"
+max = 88
+
+[[goal]]
+figure = "nets_rerouted"
+max = 280
