@@ -11,6 +11,11 @@ PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 FUNC_SDC := constraints/tignish_spe.func.sdc
+# the 1.1 ECO: patches to a copy of the sources, and the stage on the 1.0 routed database
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null)
 FLOW_CONFIG := flow/config.mk
 SIGNOFF_CONFIG := signoff/tignish_spe$(if $(ECO_STAGE),_eco).toml
 
@@ -47,7 +52,7 @@ include tools/flow.mk
 
 .PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check routed-image views \
   signoff-timing signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
-  ci model-test function floorplan-cases views-cases
+  ci model-test function eco-function floorplan-cases views-cases
 all: final
 
 # content stamps: a stage is redone when the sha256 of its inputs and settings changes, whatever the dates
@@ -295,12 +300,26 @@ SIGNOFF_OPTIONS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 signoff-run: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)
 
+# release 1.0 and the 1.1 ECO on its database: the ECO stage counts as a step, and its sign-off steps count as
+# failed if the stage fails
+SIGNOFF_STEPS := signoff-run $(OWN_CHECKS)
+
 signoff: $(FINAL_DEF) $(FINAL_GDS)
-	@failed=0; for step in signoff-run $(OWN_CHECKS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed"; else echo "=== $$step FAILED"; failed=$$((failed + 1)); fi; \
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== 1.0 $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "=== 1.0 $$step passed"; else echo "=== 1.0 $$step FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "signoff: $$failed of $(words signoff-run $(OWN_CHECKS)) steps failed"; test $$failed -eq 0
+	echo "=== 1.1 eco"; \
+	if $(MAKE) --no-print-directory eco; then \
+	  echo "=== 1.1 eco passed"; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    echo "=== 1.1 $$step"; \
+	    if $(ECO_MAKE) $$step; then echo "=== 1.1 $$step passed"; else echo "=== 1.1 $$step FAILED"; failed=$$((failed + 1)); fi; \
+	  done; \
+	else \
+	  echo "=== 1.1 eco FAILED"; failed=$$((failed + 1 + $(words $(SIGNOFF_STEPS)))); \
+	fi; \
+	echo "signoff: $$failed of $$((2 * $(words $(SIGNOFF_STEPS)) + 1)) steps failed"; test $$failed -eq 0
 
 # continuous integration, the test command of the README
 ci:
@@ -308,6 +327,10 @@ ci:
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -v
+
+# sign-off's function checks of the patched copy, for CI
+eco-function: $(ECO)/design.json
+	signoff run signoff/tignish_spe_eco.toml --only lock,design,bench --out build/signoff/eco_function -j 4
 
 # sign-off's function checks: lock, design description, bench, coverage and mutants
 function:
@@ -392,10 +415,6 @@ crossing-sim:
 
 # release 1.1 as an ECO on the routed database of release 1.0: the patches in eco/ are applied to a copy of the
 # sources, which is synthesized; sign-off reads the copy through a design description with paths from the root
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null)
 
 .PHONY: eco-src eco-synth
 

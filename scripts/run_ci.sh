@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 steps=(
   "model-test"
   "function"
+  "eco-function"
   "ci-flow"
   "equiv"
   "early"

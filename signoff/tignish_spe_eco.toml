@@ -16,6 +16,10 @@ plusargs = ["+test=hist_saturation"]
 [frozen]
 start = "build/flow/final/tignish_spe.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_apb.irq$_DFF_P_", "_048735_", "_048758_", "_048766_", "_048771_", "_048774_", "_048775_", "_048776_",
+  "_048777_", "_048778_", "_048779_", "_048780_", "_049044_", "_049045_", "_049046_", "rebuffer3656", "remap4495",
+  "remap4496"]
+reason = "u_apb.irq$_DFF_P_ is the new irq flip-flop, a new sink of the pclk tree; the other 17 are the gates of the old cones of irq and prdata[1:0] that drive nothing once the new cones take the port buffers, and are removed"
 
 # goals, from the size of the patch's cones: 61 gates and one flip-flop of the patched synthesis, at most one repair
 # buffer for every fourth of them, and no more removed than the 88 gates that the old cones of irq and prdata[1:0]
