@@ -3,7 +3,9 @@ Integration notes
 
 ``tignish_spe`` sits behind the chip's single acquisition channel, between the FFT engine and the
 trace and histogram consumers, with its register block on the chip's APB. This page gives what chip
-integration needs beyond the ports and registers of the interface description.
+integration needs beyond the ports and registers of the interface description. It describes version
+2 of the block (release 1.1, ``ID`` 0x53504502). The figures on this page are of release 1.0 (run
+R15), and those of release 1.1 are pending.
 
 Clocks and resets
 -----------------
@@ -14,6 +16,16 @@ and asynchronous. Both resets are asynchronous inputs, synchronised inside and a
 synchronously, and each may be asserted alone. ``presetn`` must be low for at least two ``pclk``
 cycles. Each domain's reset takes effect two clock edges after its pin falls, so the clock must run
 during reset.
+
+Interrupt
+---------
+
+``irq`` is a level interrupt, active high, driven by one ``pclk`` flip-flop that ``presetn`` resets
+to 0. It follows a ``STATUS[11:8]`` flag and its enable by exactly one ``pclk`` cycle, rising and
+falling. Because it changes only at a ``pclk`` edge, the interrupt controller needs only a two-flop
+synchroniser on its own clock, and no filter. In version 1 (release 1.0, ``ID`` 0x53504501)
+``irq`` is a combinational AND-OR of ``pclk`` flip-flops that follows the flags in the same cycle
+and can glitch when one flag or enable rises as another falls.
 
 Port timing
 -----------
@@ -242,7 +254,8 @@ which also shifts a 0-1 pattern and random bits through every chain in simulatio
      - not inverting
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 7,955 scan flip-flops in all. The longest
-chain takes 519 shift cycles, 5.19 us at 10 ns.
+chain takes 519 shift cycles, 5.19 us at 10 ns. Release 1.1 adds the ``irq`` flip-flop to chain 15,
+so that chain's length and inversion change. The table for release 1.1 is pending.
 
 Views
 -----

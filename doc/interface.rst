@@ -2,7 +2,8 @@ Tignish-SPE interface
 =====================
 
 This page gives what is seen at the ports and registers of ``tignish_spe``: enough to verify the
-block from outside. The arithmetic behind the values is in the specification.
+block from outside. The arithmetic behind the values is in the specification. The page describes
+version 2 (release 1.1), and Versions gives where version 1 differs.
 
 Ports
 -----
@@ -109,7 +110,7 @@ Ports
      - out
      - 1
      - pclk
-     - interrupt, level, active high
+     - interrupt, level, active high, from a ``pclk`` flip-flop
    * - ``scan_en``
      - in
      - 1
@@ -174,8 +175,8 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - ``ID``
      - 31:0
      - RO
-     - 0x53504501
-     - block identity and version
+     - 0x53504502
+     - block identity, version 2 in bits 7:0
    * - 0x004
      - ``CTRL``
      - 0 ``COMMIT``
@@ -245,7 +246,7 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 11:8
      - RW
      - 0
-     - ``irq`` is high while any ``STATUS[11:8]`` bit and its enable are both 1
+     - enables of ``STATUS[11:8]`` for ``irq`` (see Interrupt)
    * - 0x010
      - ``TRACE_FRAMES``
      - 15:0
@@ -331,6 +332,14 @@ reset synchroniser still holds it after ``presetn`` rises, ``pready`` is low and
   ``CONFIG_ERROR`` and starts nothing.
 
 A write to a read-only register or field is ignored without an error.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is the output of a ``pclk`` flip-flop that takes the OR of the enabled flags,
+``|(STATUS[11:8] & IRQ_ENABLE[11:8])``. In every ``pclk`` cycle ``irq`` equals that OR in the cycle
+before, so it follows a flag and its enable by exactly one ``pclk`` cycle, rising and falling.
+``presetn`` resets ``irq`` to 0 at the same edge as the registers.
 
 Commit timing
 ~~~~~~~~~~~~~
@@ -469,3 +478,26 @@ Resets
      - pclk
      - returns every APB register to its reset value and withdraws a waiting commit. The engine runs
        on with its shadow copy, and its events in this time are lost.
+
+Versions
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - ``ID``
+     - Release
+     - Difference
+   * - 2
+     - 0x53504502
+     - 1.1
+     - as described on this page
+   * - 1
+     - 0x53504501
+     - 1.0
+     - ``irq`` is the OR of ``STATUS[11:8] & IRQ_ENABLE[11:8]`` itself, a combinational output of
+       ``pclk`` flip-flops. It follows a flag and its enable in the same ``pclk`` cycle and can
+       glitch when one term rises as another falls.
+
+Everything else at the ports and registers is the same in both versions.

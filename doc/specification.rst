@@ -7,6 +7,8 @@ detector traces and a persistence histogram. The block is hardened flat as ``tig
 ASAP7 and closes at 1.10592 GHz (904 ps), the ADC's decimated complex rate. It contains about
 50,000 standard cells and six ``fakeram7_256x256`` SRAMs. The ports, registers and the outcome of
 every request that can meet another are given in the interface description (``interface.rst``).
+This description is of version 2 (release 1.1). Version 1 differs only in the ``irq`` cycle and the
+``ID`` value (section Engineering changes).
 
 Data flow
 ---------
@@ -442,6 +444,11 @@ Each domain's reset state is synchronised into the other, so a reset of one side
 as a request, an acknowledge or a status event. Crossing paths are bounded by one ``clk_core``
 period with ``set_max_delay -ignore_clock_latency``.
 
+``irq`` leaves the block for the chip's interrupt controller, which runs on another clock. It is the
+output of one ``pclk`` flip-flop that takes the OR of the enabled ``STATUS`` flags, so it changes
+only at a ``pclk`` edge and the receiver needs only a two-flop synchroniser. In version 1 the OR
+itself drove the port (see Engineering changes).
+
 Timing budgets
 --------------
 
@@ -556,3 +563,33 @@ RTL freeze
 
 The RTL is frozen at commit dafef73, after the first whole sign-off run. From then on an RTL change
 needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+
+Engineering changes
+-------------------
+
+Release 1.1 (version 2) is an engineering change on the routed database of release 1.0. It changes
+two things in the APB register block:
+
+* ``irq`` is the output of one ``pclk`` flip-flop, reset to 0 by ``presetn``, that takes the OR of
+  the enabled ``STATUS[11:8]`` flags. In version 1 the OR itself drives the port. That AND-OR of
+  ``pclk`` flip-flops can glitch when one term rises as another falls, and the interrupt
+  controller's synchroniser, on its own clock, can take a glitch as an interrupt.
+* ``ID`` reads 0x53504502 in place of 0x53504501.
+
+No port, register, reset value or other timing changes.
+
+The RTL, testbench and flow scripts of release 1.0 are not edited, so make still rebuilds its
+database. The RTL and testbench changes are patches in ``eco/`` (``rtl.patch`` and
+``testbench.patch``), which make applies to a copy of the sources in the build folder before it
+synthesizes the copy. A scripted stage then works on the routed database of release 1.0:
+
+1. The fan-in cones of the changed logic (the ``irq`` flip-flop and the read data of ``ID``) are
+   copied from the synthesis of the patched copy.
+2. Every cell of the 1.0 database is locked, and the new cells are placed in free sites.
+3. The new flip-flop is stitched into the ``pclk`` scan chain and hung on a leaf of the ``pclk``
+   clock tree.
+4. The changed nets are routed incrementally, and the rest of the routing is kept.
+
+The outline, the macros and the pins therefore stay as in release 1.0. The change has its own sign-off configuration (``signoff/tignish_spe_eco.toml``). It reads the patched
+copy, includes the same limits, modes, crossings and allowances as release 1.0, and holds the layout
+to the 1.0 database with a frozen table.
