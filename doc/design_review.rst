@@ -184,3 +184,26 @@ states the outcome of each phase.
      - ``commit_reset`` (a core reset at every ``clk_core`` cycle and an APB reset at every ``pclk``
        cycle of the handshake, in the locked and the waiting engine, with the commit frame stepped
        through the APB band), ``make crossing-sim``
+
+Version 1's ``irq`` output gave one more case, which release 1.1 fixes as an engineering change
+(Tignish-SPE specification, section Engineering changes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - ``irq`` goes to the chip's interrupt controller on another clock, but in version 1 it is the
+       AND-OR ``|(STATUS[11:8] & IRQ_ENABLE[11:8])`` of ``pclk`` flip-flops. A ``STATUS`` clear of one
+       enabled flag in the cycle in which another enabled flag is set, or an ``IRQ_ENABLE`` write
+       that drops an enable as its flag rises, can glitch ``irq`` where it should hold its level,
+       and the controller's synchroniser can take the glitch as an interrupt edge.
+     - serious
+     - Version 2 registers ``irq``: one ``pclk`` flip-flop, reset to 0 by ``presetn``, takes the
+       AND-OR and drives the port, one ``pclk`` cycle behind the flags and enables.
+     - ``irq`` checks of the patched bench (``eco/testbench.patch``)
