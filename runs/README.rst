@@ -178,3 +178,19 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,507 (56.1%)
      - ``r15_release_1_0.rst``
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run record
+   * - 1.0
+     - c2f58fe
+     - ``r15_release_1_0.rst``
+   * - 1.1
+     - pending
+     - pending
