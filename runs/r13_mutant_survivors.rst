@@ -70,24 +70,8 @@ only output that depends on the counter, so no output changes. With ``scan_en`` 
 opens in every cycle and the count would change, which the sign-off configuration rules out by
 holding ``scan_en`` at 0.
 
-This was also proved with the formal tools, outside the repository. The input and control units
-were wired as in ``tignish_spe`` and read twice, and Yosys's ``mutate`` applied the same inversion
-to one copy. The two copies were joined in a miter with the clock gate modelled as a latch, every
-other input free, ``scan_en`` at 0 and the core reset asserted over the first clock edge, from a
-state of zeros. The property also states the parity relation above (the two counters differ in
-bit 8 exactly when ``pair_index`` is odd, once a frame has started). ABC's signal correspondence
-merged the registers of the two copies (818 latches to 170), and PDR proved the rest:
-
-.. code-block:: text
-
-   Invariant F[9] : 79 clauses with 0 flops (out of 170) (cex = 0, ave = 6.95)
-   Verification of invariant with 79 clauses was successful.  Time =     0.01 sec
-   Property proved.  Time =     0.11 sec
-
-The same miter without the reset fails at step 7, where the engine locks from the zero state with
-``first_pending`` low, so it does see the mutant. Without the parity relation, PDR had no result
-after three minutes even after the correspondence step, and without that step it had none after
-seven. The sign-off's own proof of this mutant stays undecided, so it remains listed as a survivor.
+The equivalence rests on this argument, which no check in the repository repeats. Sign-off's own
+equivalence check of the mutant stays undecided, so the mutant remains listed as a survivor.
 
 Results
 -------
@@ -106,7 +90,7 @@ Results
      - 30 of 30
    * - seed 2, control
      - 19 of 20 (95.0%), survivor 90
-     - 19 of 20 (95.0%), survivor 90, proved equivalent
+     - 19 of 20 (95.0%), survivor 90, equivalent by the argument above
    * - default, all, design's own bench
      - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
