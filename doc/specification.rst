@@ -590,6 +590,7 @@ synthesizes the copy. A scripted stage then works on the routed database of rele
    clock tree.
 4. The changed nets are routed incrementally, and the rest of the routing is kept.
 
-The outline, the macros and the pins therefore stay as in release 1.0. The change has its own sign-off configuration (``signoff/tignish_spe_eco.toml``). It reads the patched
-copy, includes the same limits, modes, crossings and allowances as release 1.0, and holds the layout
-to the 1.0 database with a frozen table.
+The outline, the macros and the pins therefore stay as in release 1.0. The change has its own
+sign-off configuration (``signoff/tignish_spe_eco.toml``). It reads the patched copy, includes the
+same limits, modes, crossings and allowances as release 1.0, and holds the layout to the 1.0
+database with a frozen table.
