@@ -50,9 +50,9 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check routed-image views \
+.PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check driver-check routed-image views \
   signoff-timing signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
-  ci model-test function eco-function floorplan-cases views-cases
+  ci model-test function eco-function floorplan-cases views-cases driver-cases
 all: final
 
 # content stamps: a stage is redone when the sha256 of its inputs and settings changes, whatever the dates
@@ -214,6 +214,14 @@ pin-check: $(FINAL_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) \
 	  --only outline,macros,pins,layers
 
+# from version 2, outputs into other clock domains come straight from a flip-flop, through buffers and inverters
+# alone, since a gate there can glitch
+FLOP_OUTPUTS := irq
+
+driver-check: $(FINAL_DEF)
+	$(PYTHON) scripts/check_port_driver.py --netlist $(BUILD)/final/$(TOP).v $(addprefix --lef ,$(ASAP7_LEFS)) \
+	  $(addprefix --port ,$(FLOP_OUTPUTS))
+
 routed-image: doc/images/routed.png
 
 doc/images/routed.png: $(FINAL_DEF) $(FINAL_GDS) flow/routed_image.py
@@ -303,6 +311,7 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS)
 # release 1.0 and the 1.1 ECO on its database: the ECO stage counts as a step, and its sign-off steps count as
 # failed if the stage fails
 SIGNOFF_STEPS := signoff-run $(OWN_CHECKS)
+ECO_SIGNOFF_STEPS := $(SIGNOFF_STEPS) driver-check
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -312,14 +321,14 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	echo "=== 1.1 eco"; \
 	if $(MAKE) --no-print-directory eco; then \
 	  echo "=== 1.1 eco passed"; \
-	  for step in $(SIGNOFF_STEPS); do \
+	  for step in $(ECO_SIGNOFF_STEPS); do \
 	    echo "=== 1.1 $$step"; \
 	    if $(ECO_MAKE) $$step; then echo "=== 1.1 $$step passed"; else echo "=== 1.1 $$step FAILED"; failed=$$((failed + 1)); fi; \
 	  done; \
 	else \
-	  echo "=== 1.1 eco FAILED"; failed=$$((failed + 1 + $(words $(SIGNOFF_STEPS)))); \
+	  echo "=== 1.1 eco FAILED"; failed=$$((failed + 1 + $(words $(ECO_SIGNOFF_STEPS)))); \
 	fi; \
-	echo "signoff: $$failed of $$((2 * $(words $(SIGNOFF_STEPS)) + 1)) steps failed"; test $$failed -eq 0
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS) eco $(ECO_SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
 
 # continuous integration, the test command of the README
 ci:
@@ -341,6 +350,9 @@ floorplan-cases:
 
 views-cases:
 	$(PYTHON) tests/cases/run_views_cases.py
+
+driver-cases:
+	$(PYTHON) tests/cases/run_driver_cases.py $(ASAP7_LEFS)
 
 # CI: through global placement, then the flow's own checks
 ci-flow: $(GPLACE_DEF)

@@ -14,6 +14,7 @@ steps=(
   "fpcheck"
   "floorplan-cases"
   "views-cases"
+  "driver-cases"
   "reset-sim"
   "scan-sim"
   "crossing-sim"
