@@ -38,8 +38,8 @@
 +after it rises. Each run prints how many ``STATUS`` reads and how many cycles with an enabled flag
 +read as set were checked, and fails if no read was.
 +
-+``ID`` must read 0x53504502, the identity of version 2. The run files were written for version 1
-+and hold 0x53504501, so the testbench compares reads of ``ID`` with its own value.
++``ID`` must read 0x53504502, the identity of version 2. The run files of the patched copy hold that
++value, and its testbench reads them from the copy in the build folder.
 +
  A run is split into segments at each core reset and resync. Within a segment the beats must arrive
  in order and match the model. The beats in flight when a segment is cut may be lost, so only those
