@@ -105,7 +105,8 @@ run_clock_check = failed=0; for corner in SS FF; do \
 
 # picture of the routed design, drawn by KLayout from the GDS and the DEF
 run_routed_image = QT_QPA_PLATFORM=offscreen SRAM_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
-  DEF=$(abspath $(FINAL_DEF)) GDS=$(abspath $(FINAL_GDS)) IMAGE=$(abspath doc/images/routed.png) $(PYTHON_EXE) flow/routed_image.py \
+  DEF=$(abspath $(FINAL_DEF)) GDS=$(abspath $(FINAL_GDS)) IMAGE=$(abspath $(ROUTED_IMAGE)) HIGHLIGHT=$(ROUTED_MARKS) \
+  $(PYTHON_EXE) flow/routed_image.py \
   > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
 
 # hand-off views from the final database: abstract and netlist with supply pins, a timing model for each corner
