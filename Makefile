@@ -222,9 +222,13 @@ driver-check: $(FINAL_DEF)
 	$(PYTHON) scripts/check_port_driver.py --netlist $(BUILD)/final/$(TOP).v $(addprefix --lef ,$(ASAP7_LEFS)) \
 	  $(addprefix --port ,$(FLOP_OUTPUTS))
 
-routed-image: doc/images/routed.png
+# the ECO's picture marks the cells that it added
+ROUTED_IMAGE := doc/images/$(if $(ECO_STAGE),eco_routed,routed).png
+ROUTED_MARKS := $(if $(ECO_STAGE),$(BUILD)/eco/placement.txt)
 
-doc/images/routed.png: $(FINAL_DEF) $(FINAL_GDS) flow/routed_image.py
+routed-image: $(ROUTED_IMAGE)
+
+$(ROUTED_IMAGE): $(FINAL_DEF) $(FINAL_GDS) flow/routed_image.py
 	$(run_routed_image)
 
 # hand-off views, from the final database and the constraints of each mode

@@ -36,6 +36,17 @@ channels = [db.DBox(*(int(value) / dbu for value in box)) for box in re.findall(
 section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
 pins = [db.DPoint(int(x) / dbu, int(y) / dbu) for body in (section.group(1) if section else "").split(";")
         if "USE SIGNAL" in body for x, y in re.findall(r"\+ (?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)]
+# cells to mark, such as those that an ECO added, one name at the start of each line
+marked = []
+if os.environ.get("HIGHLIGHT"):
+    with open(os.environ["HIGHLIGHT"]) as handle:
+        names = {line.split()[0] for line in handle if line.strip()}
+    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:SOURCE \w+ \+ )?(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 text, re.M):
+        if name.replace("\\", "") in names:
+            marked.append(db.DPoint(int(x) / dbu, int(y) / dbu))
+    if len(marked) != len(names):
+        raise SystemExit("routed_image: %d of the %d cells to mark found in the DEF" % (len(marked), len(names)))
 del text
 if not srams or not channels or not pins:
     raise SystemExit("routed_image: %d SRAMs, %d channels and %d pins found in the DEF" % (
@@ -75,7 +86,8 @@ styles = []
 for group, colours in shades.items():
     for level, colour in enumerate(colours):
         styles.append(("%s%d" % (group, level), colour, 0))
-styles += [("sram", 0xf0f0f0, 1), ("channel", 0xf0a030, 1), ("pin", 0xffd700, 0), ("die", 0x909090, 1)]
+styles += [("sram", 0xf0f0f0, 1), ("channel", 0xf0a030, 1), ("pin", 0xffd700, 0), ("die", 0x909090, 1),
+           ("marked", 0xff30ff, 0)]
 
 picture = db.Layout()
 picture.dbu = routed.dbu
@@ -100,6 +112,8 @@ for box in channels:
 for point in pins:
     canvas.shapes(layers["pin"]).insert(db.DBox(point.x - 0.35, point.y - 1.2, point.x + 0.35, point.y + 1.2))
 canvas.shapes(layers["die"]).insert(top.bbox())
+for point in marked:
+    canvas.shapes(layers["marked"]).insert(db.DBox(point.x - 0.8, point.y - 0.8, point.x + 0.8, point.y + 0.8))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")
