@@ -203,10 +203,20 @@ SIGNOFF_TIMING := build/signoff/timing
 SIGNOFF_REPORT ?= $(firstword $(wildcard build/signoff/$(TOP)/report.json) $(SIGNOFF_TIMING)/report.json)
 PORT_SLACKS = $(PYTHON) scripts/port_slacks.py --signoff $(SIGNOFF_REPORT) --corner slow=SS --corner fast=FF \
   --input $(FINAL_DEF) $(addprefix --input constraints/$(TOP).,$(addsuffix .sdc,$(MODES)))
-# the views' SPEF is the router's own extraction, not the one that sign-off makes, and one reference pin serves
-# both corners, so port slacks differ by a few picoseconds; a lost reference pin moves them by 150 ps or more
-PORT_SLACK_TOLERANCE_PS := 15
-# the constraints are read back by the static timer alone, one session for each mode, as a chip's timing would
+# sign-off times on OpenROAD's extraction of the final DEF, with the platform's rules and RC settings; the router's
+# own extraction of the same layout with the same rules has about 8% more wire capacitance, so the views' SPEF of
+# each corner is extracted in OpenROAD the same way
+EXTRACTOR := openroad
+RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+RC_SETTINGS := $(FLOW_HOME)/platforms/asap7/setRC.tcl
+# on sign-off's parasitics a port slack differs from sign-off's only by the early or late clock arrival of the reference
+# pin against that of sign-off's own pin, the register nearest the mean at each corner. The one pin of the views lies
+# within 0.5 ps of the mean at both corners (the constraints' comment lines), and two registers at the same mean
+# differ by up to 0.5 ps in their early and late arrivals, which gives 1 ps. The router's own extraction moved port
+# slacks by up to 12.7 ps, and a lost reference pin moves them by 150 ps or more.
+PORT_SLACK_TOLERANCE_PS := 1
+# the constraints are read back by the static timer alone, one session for each mode and corner, as a chip's timing
+# would
 STA := sta
 # the timer passes no clock edge through an ICG whose SE is held at 1, which would leave every gated register
 # untimed in shift, so the read-back takes copies of the flop libraries without the ICG arcs' when condition
@@ -216,15 +226,23 @@ readback_liberty = $(foreach lib,$(call asap7_liberty,$(1),$(LAYOUT_VT)),$(if $(
 
 views: $(VIEWS)/README
 
-$(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl flow/views_readback.tcl scripts/pin_order.py scripts/check_floorplan.py \
-  scripts/port_slacks.py $(wildcard constraints/$(TOP).*.sdc) $(SIGNOFF_REPORT)
+$(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) $(RESULTS)/6_final.odb flow/views.tcl flow/views_readback.tcl scripts/pin_order.py \
+  scripts/check_floorplan.py scripts/port_slacks.py $(wildcard constraints/$(TOP).*.sdc) $(SIGNOFF_REPORT) $(RCX_RULES) \
+  $(RC_SETTINGS)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/work
 	$(PORT_SLACKS) --paths $(VIEWS)/work/signoff_paths.tsv
 	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
 	cp $(BUILD)/final/$(TOP).v $(VIEWS)/$(TOP).v
-	cp $(BUILD)/final/$(TOP).spef $(VIEWS)/$(TOP).slow.spef
-	cp $(BUILD)/final/$(TOP).spef $(VIEWS)/$(TOP).fast.spef
+	@failed=0; pids=""; for pair in slow:SS fast:FF; do corner=$${pair%%:*}; library=$${pair##*:}; \
+	  VIEWS_STEP=parasitics CORNER=$$corner TOP=$(TOP) VIEWS_DIR=$(abspath $(VIEWS)) FINAL_DEF=$(abspath $(FINAL_DEF)) \
+	    LIBERTY="$(call asap7_liberty,$${library},$(LAYOUT_VT)) $(SRAM_LIBERTY)" LEFS='$(ASAP7_LEFS)' \
+	    RCX_RULES=$(RCX_RULES) RC_SETTINGS=$(RC_SETTINGS) \
+	    $(EXTRACTOR) -no_splash -no_init -threads 1 -exit flow/views.tcl > $(VIEWS)/work/parasitics_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h '^views:\|RCX-0045\|Error' $(VIEWS)/work/parasitics_*.log; \
+	test $$failed -eq 0 || { tail -n 20 $(VIEWS)/work/parasitics_*.log; echo "views: extraction failed"; exit 1; }
 	$(foreach mode,$(MODES),$(call run_views,constraints,,,$(mode));)
 	grep -v '^set_driving_cell' $(VIEWS)/$(TOP).func.sdc > $(VIEWS_SDC)
 	@if grep -n 'set_driving_cell' $(VIEWS_SDC); then echo "views: the model's constraints still set a driving cell"; exit 1; fi
@@ -239,15 +257,16 @@ $(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl flow/views_readback.tc
 	for lib in $(call asap7_liberty,SS,$(LAYOUT_VT)) $(call asap7_liberty,FF,$(LAYOUT_VT)); do \
 	  case $$lib in *_SEQ_*) sed '/$(ICG_WHEN)/d' $$lib > $(VIEWS)/work/liberty/$$(basename $$lib);; esac; \
 	done
-	@failed=0; pids=""; for mode in $(MODES); do \
-	  TOP=$(TOP) VIEWS_DIR=$(abspath $(VIEWS)) MODE=$$mode SIGNOFF_PATHS=$(abspath $(VIEWS))/work/signoff_paths.tsv \
-	    SLOW_LIBERTY='$(call readback_liberty,SS)' FAST_LIBERTY='$(call readback_liberty,FF)' \
-	    $(STA) -no_splash -exit flow/views_readback.tcl > $(VIEWS)/work/readback_$$mode.log 2>&1 & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid || failed=1; done; \
+	@failed=0; pids=""; for mode in $(MODES); do for pair in slow:SS fast:FF; do corner=$${pair%%:*}; library=$${pair##*:}; \
+	  TOP=$(TOP) VIEWS_DIR=$(abspath $(VIEWS)) MODE=$$mode CORNER=$$corner SIGNOFF_PATHS=$(abspath $(VIEWS))/work/signoff_paths.tsv \
+	    LIBERTY="$(call readback_liberty,$${library})" \
+	    $(STA) -no_splash -exit flow/views_readback.tcl > $(VIEWS)/work/readback_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; for pid in $$pids; do wait $$pid || failed=1; done; \
 	grep -h '^views:' $(VIEWS)/work/readback_*.log; \
 	test $$failed -eq 0 || { tail -n 20 $(VIEWS)/work/readback_*.log; echo "views: read-back failed"; exit 1; }
-	$(PORT_SLACKS) --readback $(foreach mode,$(MODES),$(VIEWS)/work/readback_$(mode).tsv) \
-	  --spef $(VIEWS)/$(TOP).slow.spef --tolerance-ps $(PORT_SLACK_TOLERANCE_PS) --out $(VIEWS)/work/port_slacks.txt
+	$(PORT_SLACKS) --readback $(foreach mode,$(MODES),$(VIEWS)/work/readback_$(mode)_slow.tsv $(VIEWS)/work/readback_$(mode)_fast.tsv) \
+	  --spef slow=$(VIEWS)/$(TOP).slow.spef --spef fast=$(VIEWS)/$(TOP).fast.spef --tolerance-ps $(PORT_SLACK_TOLERANCE_PS) \
+	  --out $(VIEWS)/work/port_slacks.txt
 	$(call run_views,check)
 	@cat $@
 

@@ -2,6 +2,33 @@ set top $::env(TOP)
 set out $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
 
+# parasitics of one corner, extracted from the final DEF with the platform's rules, as sign-off extracts them
+# the libraries give the units of the platform's RC settings, which set the resistance of each cut layer
+if {$step eq "parasitics"} {
+  set corner $::env(CORNER)
+  foreach lib $::env(LIBERTY) {
+    read_liberty $lib
+  }
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(FINAL_DEF)
+  source $::env(RC_SETTINGS)
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      lappend cuts "[$layer getName] [format %.1f [$layer getResistance]]"
+    }
+  }
+  puts "views: $corner extraction with cut resistances [join $cuts {, }] ohm"
+
+  # the rules hold one process model, which serves both corners
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/$top.$corner.spef
+  exit
+}
+
 # abstract and the netlist with supply pins
 if {$step eq "abstract"} {
   read_db $::env(STAGE_ODB)
@@ -254,7 +281,7 @@ foreach corner $corners {
   set lib $out/$top.$corner.lib
   dict set contents $top.$corner.lib \
     "timing model, mode func, [nominal $lib nom_voltage] V [nominal $lib nom_temperature] C"
-  dict set contents $top.$corner.spef "parasitics of the final extraction"
+  dict set contents $top.$corner.spef "parasitics, extracted from the final DEF"
 }
 foreach name $files {
   if {[dict exists $contents $name]} {
@@ -276,7 +303,9 @@ puts $readme "Each timing model was written in a session with only its corner's 
 puts $readme "constraints without their set_driving_cell lines, on the final parasitics. The models include the"
 puts $readme "constraints' on-chip variation derates, and the SRAM's typical view serves both corners. Path exceptions"
 puts $readme "with -to (the setup false path to scan_out) are not in the models, which are tighter there."
-puts $readme "The platform's extraction rules hold one RC corner, so both SPEF files are the same extraction."
+puts $readme "Each SPEF was extracted from the final DEF with the platform's extraction rules and RC settings,"
+puts $readme "as the sign-off run extracts the layout that it times. The rules hold one RC corner, so both SPEF"
+puts $readme "files hold the same extraction."
 puts $readme "Both netlists leave out tap, fill and decap cells."
 puts $readme ""
 puts $readme "Read back in a fresh session: the abstract and both timing models. Checked: every file is non-empty, the"
@@ -286,17 +315,19 @@ puts $readme [format "fast clock-to-output arc is below its slow one (%d arcs, m
 puts $readme "hold the same [lindex $instances 0] instances, and each SPEF names the design. The pin order lists every"
 puts $readme "signal pin of the abstract at the same edge, layer, position and rank."
 puts $readme ""
-puts $readme "Each mode's constraints were also read back in a session of the static timer alone, on the netlist,"
-puts $readme "the SPEF and the cell libraries, with no helper defined, and the port paths that the sign-off run"
-puts $readme "reports were timed again ($::env(SIGNOFF_REPORT)). The flop libraries were read without the ICG"
-puts $readme "arcs' when condition, because the timer passes no clock edge through an ICG whose SE is held at 1 and"
-puts $readme "would leave every gated register untimed in shift. A chip's timing in that timer needs the same change."
+puts $readme "Each mode's constraints were also read back in sessions of the static timer alone, one for each corner,"
+puts $readme "on the netlist, the SPEF and the cell libraries, with no helper defined, and the port paths that the"
+puts $readme "sign-off run reports were timed again ($::env(SIGNOFF_REPORT)). The flop libraries were read without"
+puts $readme "the ICG arcs' when condition, because the timer passes no clock edge through an ICG whose SE is held at 1"
+puts $readme "and would leave every gated register untimed in shift. A chip's timing in that timer needs the same"
+puts $readme "change, and one corner in each session: with both corners loaded, a cell whose timing arcs differ between"
+puts $readme "the slow and the fast library (XOR2x2) gets other fast delays than with the fast library alone."
 puts $readme ""
 puts $readme [string trimright [contents $out/work/port_slacks.txt]]
 puts $readme ""
-puts $readme "Differences come from the parasitics and the reference pins. The SPEF here is the router's own"
-puts $readme "extraction, and the sign-off run extracts the layout again with its own rules (wire capacitance above)."
-puts $readme "Sign-off also takes, at each corner, the register nearest that corner's mean, where these files hold"
-puts $readme "one pin for both corners (offsets in their comment lines). The read-back fails where a port slack"
-puts $readme "differs by more than the tolerance in the table's last line."
+puts $readme "With the same parasitics, the differences come from the reference pins. Sign-off counts each port"
+puts $readme "budget from the register clock pin nearest the mean clock arrival at each corner, where these files hold"
+puts $readme "one pin for both corners (offsets in their comment lines), so a port slack differs by that pin's early or"
+puts $readme "late arrival against that of sign-off's pin. The read-back fails where a port slack differs by more"
+puts $readme "than the tolerance in the table's last line."
 close $readme

@@ -87,7 +87,8 @@ def main():
     parser.add_argument("--paths", help="port paths to write for the read-back")
     parser.add_argument("--readback", nargs="*", help="read-back tables to compare")
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
-    parser.add_argument("--spef", help="parasitics of the read-back, whose wire capacitance is set beside the run's")
+    parser.add_argument("--spef", action="append", default=[],
+                        help="views corner=parasitics of the read-back, whose wire capacitance is set beside the run's")
     parser.add_argument("--out", help="comparison table to write")
     args = parser.parse_args()
     corners = dict(pair.split("=", 1) for pair in args.corner)
@@ -104,6 +105,7 @@ def main():
     readback = read_readback(args.readback or [])
     rows = []
     faults = 0
+    largest = {}
     for item in items:
         key = (item["mode"], item["corner"])
         same = readback.get(key + ("path:" + item["item"],))
@@ -111,6 +113,11 @@ def main():
         checks = [same] + ([worst] if item["item"].startswith("output") else [])
         ok = all(check is not None and abs(check[0] - item["signoff_ps"]) <= args.tolerance_ps for check in checks)
         faults += not ok
+        for check, what in zip(checks, [item["item"], item["item"] + " at the worst output"]):
+            difference = None if check is None else check[0] - item["signoff_ps"]
+            size = float("inf") if difference is None else abs(difference)
+            if size > largest.get(key, (None, None, -1.0))[2]:
+                largest[key] = (difference, what, size)
         rows.append([item["mode"], corners[item["corner"]], item["item"], "%s to %s" % (item["from"], item["to"]),
                      "%.1f" % item["signoff_ps"], "%.1f" % same[0] if same else "none",
                      "%+.1f" % (same[0] - item["signoff_ps"]) if same else "-",
@@ -119,13 +126,19 @@ def main():
               "worst output ps", "verdict"]
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
     lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
+    for mode, corner in sorted(largest, key=lambda key: (key[0], list(corners).index(key[1]))):
+        difference, what, size = largest[(mode, corner)]
+        lines.append("worst difference %s %s: %s" % (mode, corners[corner], "%+.1f ps, %s" % (difference, what)
+                                                      if difference is not None else "no read-back of " + what))
     if args.spef:
         with open(args.signoff) as handle:
             figures = json.load(handle).get("figures", {})
-        theirs = ["%s at %s" % ("%.2f pF" % figures[key] if key in figures else "no figure", signoff)
-                  for signoff in corners.values() for key in ["wire_capacitance_%s_pf" % signoff]]
-        lines.append("wire capacitance: %.2f pF in %s, %s in the sign-off run's own extraction" % (
-            wire_capacitance_pf(args.spef), os.path.basename(args.spef), " and ".join(theirs)))
+        for pair in args.spef:
+            corner, spef = pair.split("=", 1)
+            key = "wire_capacitance_%s_pf" % corners[corner]
+            lines.append("wire capacitance %s: %.2f pF in %s, %s in the sign-off run's extraction" % (
+                corners[corner], wire_capacitance_pf(spef), os.path.basename(spef),
+                "%.2f pF" % figures[key] if key in figures else "no figure"))
     verdict = "FAIL" if faults else "PASS"
     lines.append("port_slacks: %s %d port slacks of the sign-off run within %.1f ps in the read-back, %d not" % (
         verdict, len(rows) - faults, args.tolerance_ps, faults))

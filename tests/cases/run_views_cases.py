@@ -6,13 +6,17 @@ Pin order: pin_order_abstract.lef is the abstract of the build that floorplan_go
 The pin order written from floorplan_good.def must match it, and the one written from floorplan_pin_moved.def,
 where hist_data[63] sits in the FFT stream, must not.
 
-Port slacks: ../fixtures/port_slacks_report.json holds the func slack items of a sign-off timing run.
-port_slacks_readback.tsv is the func read-back of the views' constraints on the same layout, and
-port_slacks_no_reference.tsv the read-back of the same constraints with every -reference_pin removed, which
-counts the port budgets from the clock's source instead of the mean arrival at the registers and must fail.
+Port slacks: ../fixtures/port_slacks_report.json holds the func slack items of a sign-off timing run, and each
+read-back is compared with it at the Makefile's PORT_SLACK_TOLERANCE_PS.
+port_slacks_readback.tsv is the func read-back of the views' constraints on the same layout, with the views'
+own extraction, which has the rules and settings of sign-off's, and must pass.
+port_slacks_router_extraction.tsv is the same read-back on the router's own extraction, with about 8% more wire
+capacitance, and port_slacks_no_reference.tsv the read-back with every -reference_pin removed, which counts the
+port budgets from the clock's source instead of the mean arrival at the registers. Both must fail.
 """
 
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -37,11 +41,19 @@ def pin_order(work, case):
                 "--lef", os.path.join(HERE, "pin_order_abstract.lef")])
 
 
+def tolerance_ps():
+    with open(os.path.join(ROOT, "Makefile")) as handle:
+        match = re.search(r"^PORT_SLACK_TOLERANCE_PS := ([0-9.]+)$", handle.read(), re.M)
+    if not match:
+        raise SystemExit("run_views_cases: the Makefile sets no PORT_SLACK_TOLERANCE_PS")
+    return match.group(1)
+
+
 def port_slacks(readback):
     return run([os.path.join(SCRIPTS, "port_slacks.py"),
                 "--signoff", os.path.join(ROOT, "tests", "fixtures", "port_slacks_report.json"),
                 "--corner", "slow=SS", "--corner", "fast=FF", "--readback", os.path.join(HERE, readback),
-                "--tolerance-ps", "15"])
+                "--tolerance-ps", tolerance_ps()])
 
 
 def main():
@@ -57,6 +69,9 @@ def main():
     status, output = port_slacks("port_slacks_readback.tsv")
     results.append(("port slacks of the read-back agree with sign-off", status == 0 and "port_slacks: PASS" in output,
                     output))
+    status, output = port_slacks("port_slacks_router_extraction.tsv")
+    results.append(("port slacks on the router's own extraction are refused",
+                    status == 1 and "port_slacks: FAIL" in output, output))
     status, output = port_slacks("port_slacks_no_reference.tsv")
     results.append(("port slacks without reference pins are refused", status == 1 and "port_slacks: FAIL" in output,
                     output))
