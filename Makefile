@@ -239,8 +239,9 @@ MODES := $(patsubst constraints/$(TOP).%.sdc,%,$(wildcard constraints/$(TOP).*.s
 VIEWS_SDC := $(VIEWS)/work/$(TOP).func.model.sdc
 # port slacks of the views' constraints are compared with those of a sign-off run on the same final DEF and
 # constraints: the whole run of make signoff where there is one, else the timing check alone (make signoff-timing)
-SIGNOFF_TIMING := build/signoff/timing
-SIGNOFF_REPORT ?= $(firstword $(wildcard build/signoff/$(TOP)/report.json) $(SIGNOFF_TIMING)/report.json)
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_TIMING := build/signoff/$(SIGNOFF_NAME)_timing
+SIGNOFF_REPORT ?= $(firstword $(wildcard build/signoff/$(SIGNOFF_NAME)/report.json) $(SIGNOFF_TIMING)/report.json)
 PORT_SLACKS = $(PYTHON) scripts/port_slacks.py --signoff $(SIGNOFF_REPORT) --corner slow=SS --corner fast=FF \
   --input $(FINAL_DEF) $(addprefix --input constraints/$(TOP).,$(addsuffix .sdc,$(MODES)))
 # sign-off times on OpenROAD's extraction of the final DEF, with the platform's rules and RC settings; the router's
@@ -264,7 +265,11 @@ ICG_WHEN := when : "(ENA) + (!ENA \* SE)";
 readback_liberty = $(foreach lib,$(call asap7_liberty,$(1),$(LAYOUT_VT)),$(if $(findstring _SEQ_,$(lib)),$(abspath \
   $(VIEWS))/work/liberty/$(notdir $(lib)),$(lib))) $(SRAM_LIBERTY)
 
-views: $(VIEWS)/README
+# views of both releases: 1.0's in build/flow/views and the ECO's in build/eco/flow/views
+views: $(VIEWS)/README $(if $(ECO_STAGE),,eco-views)
+
+eco-views: eco
+	$(ECO_MAKE) views
 
 $(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) $(RESULTS)/6_final.odb flow/views.tcl flow/views_readback.tcl scripts/pin_order.py \
   scripts/check_floorplan.py scripts/port_slacks.py $(wildcard constraints/$(TOP).*.sdc) $(SIGNOFF_REPORT) $(RCX_RULES) \
@@ -471,6 +476,6 @@ eco-synth: $(ECO)/design.json
 # the ECO's own make: the stage chain from the patched synthesis, with the previous release's database as start
 ECO_MAKE = $(MAKE) --no-print-directory ECO_STAGE=1 BUILD=$(ECO)/flow DESIGN_JSON=$(ECO_SRC)/design.json
 
-.PHONY: eco
+.PHONY: eco eco-views
 eco: $(FINAL_DEF) $(FINAL_GDS) $(ECO)/design.json
 	$(ECO_MAKE) final
