@@ -13,3 +13,17 @@ tignish_spe,setup_slack_ns,0.023803
 tignish_spe,synth_cells,44750
 tignish_spe,timed_endpoints,35400
 tignish_spe,wire_length_um,508662
+tignish_spe_eco,bench_cycles_per_frame,512
+tignish_spe_eco,cell_area_um2,7511.12
+tignish_spe_eco,core_area_um2,43529.6
+tignish_spe_eco,die_area_um2,45387.4
+tignish_spe_eco,excepted_endpoints,640
+tignish_spe_eco,exceptions,15
+tignish_spe_eco,hold_slack_ns,0.008515
+tignish_spe_eco,max_delays_ns,10.904
+tignish_spe_eco,period_ns,0.904
+tignish_spe_eco,power_mw,67.263
+tignish_spe_eco,setup_slack_ns,0.023731
+tignish_spe_eco,synth_cells,44901
+tignish_spe_eco,timed_endpoints,35404
+tignish_spe_eco,wire_length_um,510334
