@@ -1,6 +1,20 @@
 --- a/tests/README.rst
 +++ b/tests/README.rst
-@@ -84,9 +84,10 @@
+@@ -58,8 +58,11 @@
+      - An APB reset in mid-traffic and one while a commit waits for its frame. The registers return
+        to their defaults, the engine runs on with its shadow copy, the waiting commit is withdrawn,
+        ``pready`` stays low during the reset and its synchroniser cycles, an access starts in the
+-       first cycle after the reset, and a later commit still completes. The trace interval is two
+-       frames, so a wrongly loaded configuration shows in the traces.
++       first cycle after the reset, and a later commit still completes. The access held through
++       each reset is a write and the one after it a read, both to 0x03C above ``PARAMS``, so an
++       error response given before ``pready`` would show. The read must wait at least one cycle
++       and end with ``pslverr``. The trace interval is two frames, so a wrongly loaded
++       configuration shows in the traces.
+    * - ``commit``
+      - The register map (identity, reserved addresses, read-only registers, ``pstrb``, ignored
+        address bits, field widths), refused commits (``HIST_FRAMES`` of 4 and ``TRACE_FRAMES`` of 0),
+@@ -84,9 +87,10 @@
         drain end that the testbench checks, and a beat offered must stay unchanged until taken.
         Last, a swap waits for 13 frames with ``hist_ready`` low, and from the frame before it
         ``HIST_OVERRUN`` is cleared by 230 back-to-back writes, with ``IRQ_ENABLE`` on that bit alone.
@@ -14,10 +28,14 @@
     * - ``readout_gaps``
       - The random input gaps of ``gaps`` with random ``hist_ready`` (probability 0.6), held low for
         half a frame three times in each of three drains. The ten-frame window leaves every drain more
-@@ -181,6 +182,29 @@
+@@ -179,7 +183,31 @@
+ after a step, ``trace_start`` marks pair 0 of each dump, all beats leave the same number of steps
+ after their pairs, ``hist_valid``, ``hist_data`` and ``hist_last`` hold until the beat is taken,
  ``hist_last`` marks the last beat of each drain, ``pready`` stays low while the register block is in
- reset, and ``irq`` stays low where no enabled event is expected.
- 
+-reset, and ``irq`` stays low where no enabled event is expected.
++reset, ``pslverr`` is low in every access phase in which ``pready`` is low, and ``irq`` stays low
++where no enabled event is expected.
++
 +``irq`` comes from a ``pclk`` flip-flop, so the value it holds after a rising edge of ``pclk`` is the
 +OR of the ``STATUS[11:8]`` flags and their enables as they stood before that edge. Every run follows
 +the accesses at the ports and checks ``irq`` after every edge against what they show. A ``STATUS``
@@ -40,11 +58,10 @@
 +
 +``ID`` must read 0x53504502, the identity of version 2. The run files of the patched copy hold that
 +value, and its testbench reads them from the copy in the build folder.
-+
+ 
  A run is split into segments at each core reset and resync. Within a segment the beats must arrive
  in order and match the model. The beats in flight when a segment is cut may be lost, so only those
- that must have left before the cut are required.
-@@ -208,8 +232,11 @@
+@@ -208,8 +236,11 @@
  in ``commit`` a restart that missed its new scale would show in 5 beats of the last dump only. Two
  events of one kind within one handshake are not timed on purpose, and the interface gives no cycle in
  which an event sets its bit, so a status bit that is set one or two ``pclk`` cycles late goes
