@@ -250,12 +250,14 @@ PORT_SLACKS = $(PYTHON) scripts/port_slacks.py --signoff $(SIGNOFF_REPORT) --cor
 EXTRACTOR := openroad
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 RC_SETTINGS := $(FLOW_HOME)/platforms/asap7/setRC.tcl
-# on sign-off's parasitics a port slack differs from sign-off's only by the early or late clock arrival of the reference
-# pin against that of sign-off's own pin, the register nearest the mean at each corner. The one pin of the views lies
-# within 0.5 ps of the mean at both corners (the constraints' comment lines), and two registers at the same mean
-# differ by up to 0.5 ps in their early and late arrivals, which gives 1 ps. The router's own extraction moved port
-# slacks by up to 12.7 ps, and a lost reference pin moves them by 150 ps or more.
-PORT_SLACK_TOLERANCE_PS := 1
+# on sign-off's parasitics a port slack differs from sign-off's only by the clock arrival at the reference pin, one
+# register clock pin for both corners here and the one nearest the mean at each corner in sign-off. Both pins lie
+# within 0.5 ps of the mean of early and late arrival (the constraints' comment lines), which gives 1 ps. A setup or
+# hold check takes the late or the early arrival, which lies half the pin's early-to-late spread from that mean, and
+# among the registers within 0.5 ps of the mean the spread ranges over 5.3 ps at SS and 4.5 ps at FF (the 1.1 build),
+# which adds up to 2.6 ps. The router's own extraction moved port slacks by up to 12.7 ps, and a lost reference pin
+# moves them by 150 ps or more.
+PORT_SLACK_TOLERANCE_PS := 4
 # the constraints are read back by the static timer alone, one session for each mode and corner, as a chip's timing
 # would
 STA := sta

@@ -88,7 +88,8 @@ def main():
     parser.add_argument("--readback", nargs="*", help="read-back tables to compare")
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
     parser.add_argument("--spef", action="append", default=[],
-                        help="views corner=parasitics of the read-back, whose wire capacitance is set beside the run's")
+                        help="views corner=parasitics of the read-back, whose wire capacitance must equal the run's")
+    parser.add_argument("--capacitance-tolerance-pct", type=float, default=0.5)
     parser.add_argument("--out", help="comparison table to write")
     args = parser.parse_args()
     corners = dict(pair.split("=", 1) for pair in args.corner)
@@ -133,15 +134,19 @@ def main():
     if args.spef:
         with open(args.signoff) as handle:
             figures = json.load(handle).get("figures", {})
+        # the views' parasitics must be sign-off's own extraction, which the port slacks alone would not show
         for pair in args.spef:
             corner, spef = pair.split("=", 1)
             key = "wire_capacitance_%s_pf" % corners[corner]
-            lines.append("wire capacitance %s: %.2f pF in %s, %s in the sign-off run's extraction" % (
-                corners[corner], wire_capacitance_pf(spef), os.path.basename(spef),
-                "%.2f pF" % figures[key] if key in figures else "no figure"))
+            total = wire_capacitance_pf(spef)
+            same = key in figures and abs(total - figures[key]) <= figures[key] * args.capacitance_tolerance_pct / 100
+            faults += not same
+            lines.append("wire capacitance %s: %.2f pF in %s, %s in the sign-off run's extraction, %s" % (
+                corners[corner], total, os.path.basename(spef),
+                "%.2f pF" % figures[key] if key in figures else "no figure", "PASS" if same else "FAIL"))
     verdict = "FAIL" if faults else "PASS"
-    lines.append("port_slacks: %s %d port slacks of the sign-off run within %.1f ps in the read-back, %d not" % (
-        verdict, len(rows) - faults, args.tolerance_ps, faults))
+    lines.append("port_slacks: %s %d port slacks of the sign-off run within %.1f ps in the read-back, %d faults" % (
+        verdict, len(rows), args.tolerance_ps, faults))
     text = "\n".join(lines) + "\n"
     if args.out:
         with open(args.out, "w") as handle:

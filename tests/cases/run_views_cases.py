@@ -11,8 +11,10 @@ read-back is compared with it at the Makefile's PORT_SLACK_TOLERANCE_PS.
 port_slacks_readback.tsv is the func read-back of the views' constraints on the same layout, with the views'
 own extraction, which has the rules and settings of sign-off's, and must pass.
 port_slacks_router_extraction.tsv is the same read-back on the router's own extraction, with about 8% more wire
-capacitance, and port_slacks_no_reference.tsv the read-back with every -reference_pin removed, which counts the
-port budgets from the clock's source instead of the mean arrival at the registers. Both must fail.
+capacitance. Its func port slacks lie within the tolerance, so it must fail on the wire capacitance of its SPEF,
+which spef_total_router.spef stands in for with the router's total of 81.52 pF, against sign-off's 75.67 pF
+(spef_total_signoff.spef). port_slacks_no_reference.tsv is the read-back with every -reference_pin removed, which
+counts the port budgets from the clock's source instead of the mean arrival at the registers, and must fail.
 """
 
 import os
@@ -49,11 +51,12 @@ def tolerance_ps():
     return match.group(1)
 
 
-def port_slacks(readback):
+def port_slacks(readback, spef):
+    spef = os.path.join(HERE, spef)
     return run([os.path.join(SCRIPTS, "port_slacks.py"),
                 "--signoff", os.path.join(ROOT, "tests", "fixtures", "port_slacks_report.json"),
                 "--corner", "slow=SS", "--corner", "fast=FF", "--readback", os.path.join(HERE, readback),
-                "--tolerance-ps", tolerance_ps()])
+                "--spef", "slow=" + spef, "--spef", "fast=" + spef, "--tolerance-ps", tolerance_ps()])
 
 
 def main():
@@ -66,13 +69,14 @@ def main():
         refused = [line for line in output.splitlines() if line.startswith("pin_order: FAIL hist_data[63]")]
         results.append(("pin order of floorplan_pin_moved.def is refused at hist_data[63]",
                         status == 1 and bool(refused), output))
-    status, output = port_slacks("port_slacks_readback.tsv")
+    status, output = port_slacks("port_slacks_readback.tsv", "spef_total_signoff.spef")
     results.append(("port slacks of the read-back agree with sign-off", status == 0 and "port_slacks: PASS" in output,
                     output))
-    status, output = port_slacks("port_slacks_router_extraction.tsv")
-    results.append(("port slacks on the router's own extraction are refused",
-                    status == 1 and "port_slacks: FAIL" in output, output))
-    status, output = port_slacks("port_slacks_no_reference.tsv")
+    status, output = port_slacks("port_slacks_router_extraction.tsv", "spef_total_router.spef")
+    results.append(("the router's own extraction is refused by its wire capacitance",
+                    status == 1 and "81.52 pF in spef_total_router.spef, 75.67 pF in the sign-off run's extraction, "
+                    "FAIL" in output, output))
+    status, output = port_slacks("port_slacks_no_reference.tsv", "spef_total_signoff.spef")
     results.append(("port slacks without reference pins are refused", status == 1 and "port_slacks: FAIL" in output,
                     output))
 
