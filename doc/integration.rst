@@ -4,8 +4,9 @@ Integration notes
 ``tignish_spe`` sits behind the chip's single acquisition channel, between the FFT engine and the
 trace and histogram consumers, with its register block on the chip's APB. This page gives what chip
 integration needs beyond the ports and registers of the interface description. It describes version
-2 of the block (release 1.1, ``ID`` 0x53504502). The figures on this page are of release 1.0 (run
-R15), and those of release 1.1 are pending.
+2 of the block (release 1.1, ``ID`` 0x53504502). Figures are of release 1.1 (run R17) where a
+section says so, and of release 1.0 (run R15) elsewhere; the ECO changed none of the latter by more
+than their last digit.
 
 Clocks and resets
 -----------------
@@ -230,8 +231,9 @@ chain inverts the data once per flip-flop, and a chain of odd length inverts fro
 ``scan_out``. No inverter lies between the flip-flops. In shift ``scan_en`` is 1, both clocks run at
 10 ns and both resets are held inactive. ``scan_en`` must be 0 in functional use.
 
-The chains of the final netlist of run R15, as traced by ``make scan-sim`` (``build/sim/chains.txt``),
-which also shifts a 0-1 pattern and random bits through every chain in simulation:
+The chains of the ECO's final netlist (release 1.1, run R17), as traced by ``make scan-sim`` in the
+ECO's make (``build/eco/sim/chains.txt``), which also shifts a 0-1 pattern and random bits through
+every chain in simulation:
 
 .. list-table::
    :header-rows: 1
@@ -250,22 +252,23 @@ which also shifts a 0-1 pattern and random bits through every chain in simulatio
      - inverting
    * - 15
      - ``pclk``
-     - 178
-     - not inverting
+     - 179
+     - inverting
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 7,955 scan flip-flops in all. The longest
-chain takes 519 shift cycles, 5.19 us at 10 ns. Release 1.1 adds the ``irq`` flip-flop to chain 15,
-so that chain's length and inversion change. The table for release 1.1 is pending.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 7,956 scan flip-flops in all. The longest
+chain takes 519 shift cycles, 5.19 us at 10 ns. The ECO put the ``irq`` flip-flop into chain 15,
+between ``u_apb.config_p[32]`` and ``u_apb.config_p[26]``. In release 1.0 chain 15 holds 178
+flip-flops and does not invert.
 
 Views
 -----
 
 The hand-off views are the GDS, the LEF abstract, the pin order, Liberty timing views at the slow and
 fast corners, the netlist, SPEF and the SDC of each mode, built by ``make views`` from the routed
-database. ``make views`` compares port slacks with a sign-off run on the same layout and
-constraints, so ``make signoff`` (or ``make signoff-timing``, the timing check alone) must have run
-first. Each timing model is written in a session
-with only its corner loaded, from the ``func`` constraints without the driving cell, and includes the
+database of each release (release 1.1's in ``build/eco/flow/views``). ``make views`` compares port
+slacks with a sign-off run on the same layout and constraints, so ``make signoff`` (or ``make
+signoff-timing``, the timing check alone) must have run first. Each timing model is written in a
+session with only its corner loaded, from the ``func`` constraints without the driving cell, and includes the
 block's 5% derates and the 10% on the SRAMs. Both SPEF files come from the one set of ASAP7 extraction
 rules. Timing figures that involve the SRAMs rest on their typical-only timing view, at both corners,
 and are estimates.
@@ -278,8 +281,8 @@ which measures the mean clock arrival at the registers, so they load only where 
 installed. ``make views`` reads each mode's file once on the final database with both corners loaded
 and writes it back as plain SDC. Every input and output delay then carries a ``-reference_pin`` on the
 register clock pin nearest the mean at both corners, and the file sources nothing. Its comment lines
-name the two pins and their offsets from the mean, which are 0.7 ps for ``clk_core`` and 0.1 ps for
-``pclk`` at both corners in run R15. A timer that drops the reference pins counts the budgets
+name the two pins and their offsets from the mean, which are at most 0.5 ps for ``clk_core`` and
+0.1 ps for ``pclk`` at both corners for release 1.1. A timer that drops the reference pins counts the budgets
 from the clock port instead.
 
 OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, because of the when condition on
@@ -287,9 +290,12 @@ the ICG's clock arcs in the ASAP7 flop libraries. In ``shift`` every register be
 then untimed. The views check reads the flop libraries without that condition, and a chip's timing in
 OpenSTA needs the same change.
 
-The views check reads each mode's SDC back in OpenSTA alone, on the netlist, the SPEF and the cell
-libraries, and times again the port paths that the sign-off run reports as its worst. In run R15
-(``make signoff RELEASE=1``, then ``make views``), the slacks were:
+The views' SPEF of each corner is extracted from the final DEF in OpenROAD, with the ASAP7 extraction
+rules and via resistances with which sign-off extracts it, and its wire capacitance must equal
+sign-off's within 0.5% (75.95 pF in both for release 1.1). The views check reads each mode's SDC
+back in OpenSTA alone, in one session for each mode and corner, on the netlist, the SPEF and the cell
+libraries, and times again the port paths that the sign-off run reports as its worst. For release
+1.1 (run R17, then ``make views``) the slacks were:
 
 .. list-table::
    :header-rows: 1
@@ -302,50 +308,43 @@ libraries, and times again the port paths that the sign-off run reports as its w
      - Views FF (ps)
    * - ``func``
      - output setup, ``hist_data[52]``
-     - 183.5
-     - 186.9
-     - 361.6
-     - 362.3
+     - 183.1
+     - 184.0
+     - 361.2
+     - 360.9
    * - ``func``
      - output hold, ``trace_data[14]``
-     - 131.9
-     - 134.4
-     - 59.3
-     - 61.2
+     - 131.4
+     - 132.5
+     - 58.9
+     - 59.8
    * - ``func``
      - input hold, ``scan_in[9]``
-     - 19.0
-     - 19.1
-     - 8.0
-     - 7.0
+     - 19.6
+     - 18.5
+     - 8.5
+     - 7.5
    * - ``shift``
-     - input setup, ``paddr`` to ``u_apb.start_errors[6]``
-     - 4669.1
-     - 4662.4
-     - 5187.0
-     - 5191.9
+     - input setup, ``paddr[6]`` to ``u_apb.start_errors[6]``
+     - 4646.6
+     - 4646.8
+     - 5177.1
+     - 5177.0
    * - ``shift``
-     - output setup, ``paddr[7]`` to ``prdata[0]``
-     - 914.3
-     - 901.6
-     - 1306.0
-     - 1302.0
-   * - ``shift``
-     - output hold, ``trace_data[14]``
-     - 131.9
-     - 134.4
-     - 59.3
-     - 61.2
-   * - ``shift``
-     - input hold, ``scan_in[9]``
-     - 19.0
-     - 19.1
-     - 8.0
-     - 7.0
+     - output setup, ``paddr`` to ``prdata[0]``
+     - 785.4
+     - 785.4
+     - 1263.2
+     - 1263.2
 
-The ``clk_core`` ports agree within 3.3 ps and the ``pclk`` paths within 12.7 ps. The differences come
-from the parasitics. The views' SPEF is the router's own extraction, with 81.52 pF of wire capacitance,
-where the sign-off run extracts the layout again and finds 75.67 pF, and the mean ``clk_core`` arrival
-at SS is 294.3 ps on the views' SPEF against 297.5 ps in sign-off. The check fails where a port slack
-differs by more than 15 ps. Without the reference pins the same read-back differs by 148.5 to 316.5 ps. The
-tightest port figure in the views is the ``scan_in`` hold at FF, 7.0 ps against 8.0 ps in sign-off.
+The ``shift`` rows of the output and input hold equal the ``func`` rows. Every port slack lies within
+1.1 ps of sign-off's. What remains is the reference pin: the views' SDC has one register clock pin
+for both corners, nearest the mean arrival at both, where sign-off counts from the register nearest
+the mean at each corner. Both pins lie within 0.5 ps of the mean of early and late arrival. A setup
+or hold check takes the late or early arrival, which lies half the pin's early-to-late spread from
+that mean, and among the registers within 0.5 ps of the mean that spread ranges over 5.3 ps at SS
+and 4.5 ps at FF. The check therefore fails where a port slack differs by more than 4 ps. The
+router's own extraction, which release 1.0 handed off, has 81.52 pF of wire capacitance against
+sign-off's 75.67 pF and moved port slacks by up to 12.7 ps. Without the reference pins the
+read-back of release 1.0 differed by 148.5 to 316.5 ps. The tightest port figure in the views is the
+``scan_in`` hold at FF, 7.5 ps against 8.5 ps in sign-off.
