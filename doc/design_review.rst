@@ -206,4 +206,7 @@ Version 1's ``irq`` output gave one more case, which release 1.1 fixes as an eng
      - serious
      - Version 2 registers ``irq``: one ``pclk`` flip-flop, reset to 0 by ``presetn``, takes the
        AND-OR and drives the port, one ``pclk`` cycle behind the flags and enables.
-     - ``irq`` checks of the patched bench (``eco/testbench.patch``)
+     - ``irq`` checks of the patched bench (``eco/testbench.patch``) for the one-cycle timing, and the
+       output driver check on the ECO's netlist (``make driver-check``), which allows only buffers
+       and inverters between ``irq`` and its flip-flop, since a bench without delays cannot show a
+       glitch
