@@ -67,8 +67,9 @@ run_equivalence = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in \
   echo "eqcheck exit $$status"; test $$status -eq 0
 
 # simulation checks
-# poppy starts every register and memory unknown; each bench raises $error on a failure, which sets the exit
-# status, and prints its verdict last
+# poppy starts every register and memory unknown. The reset and scan benches raise $error on a failure, which sets
+# the exit status; the main bench ends with $finish either way, so its runs are judged by the verdict line it prints
+# last
 POPPY := poppy
 SIM_MODELS := $(TB_DIR)fakeram7_256x256.sv $(TB_DIR)clock_gate_cell.sv
 poppy_sim = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1
