@@ -178,6 +178,27 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,507 (56.1%)
      - ``r15_release_1_0.rst``
+   * - R16
+     - 4886c1f
+     - ECO stage on the 1.0 database and its whole sign-off with ``--record``, SIGNOFF PASS
+     - +23.7 (SS)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,511 (56.1%)
+     - ``r16_eco_irq_flop.rst``
+   * - R17
+     - cbb3310
+     - release 1.1: ``make signoff RELEASE=1`` from a clean checkout, 1.0 and the ECO, SIGNOFF PASS
+       for both; views of both; CI
+     - +23.7 (SS)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,511 (56.1%)
+     - ``r17_release_1_1.rst``
 
 Releases
 --------
@@ -192,5 +213,5 @@ Releases
      - c2f58fe
      - ``r15_release_1_0.rst``
    * - 1.1
-     - pending
-     - pending
+     - cbb3310
+     - ``r17_release_1_1.rst``

@@ -39,7 +39,7 @@ threads.
    eco: 64 cells added in all
    eco: 154 nets to route again
 
-Sign-off of the ECO (``signoff/tignish_spe_eco.toml``, ``--record``, on commit 3e21ae7's build):
+Sign-off of the ECO (``signoff/tignish_spe_eco.toml``, ``--record``, on the build of commit 4886c1f):
 
 .. code-block:: text
 
