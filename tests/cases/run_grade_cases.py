@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Runs the path class summary on its cases.
+
+grade_reports holds four setup paths and one hold path at 813.8 ps, cut from the timer's reports, with
+matching end and summary files, and must pass.
+grade_reports_broken has one pin line of a path without its cell, and must fail on that line.
+grade_reports_dropped lacks the path of one endpoint that the end report still lists, and must fail.
+"""
+
+import os
+import subprocess
+import sys
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+SCRIPT = os.path.join(os.path.dirname(os.path.dirname(HERE)), "scripts", "grade_paths.py")
+GOOD = os.path.join(HERE, "grade_reports")
+
+
+def run(case, output):
+    arguments = [sys.executable, SCRIPT, "--reports", os.path.join(HERE, case), "--hold-reports", GOOD,
+                 "--output", output]
+    result = subprocess.run(arguments, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    results = []
+    with tempfile.TemporaryDirectory() as directory:
+        output = os.path.join(directory, "summary.txt")
+        status, log = run("grade_reports", output)
+        summary = open(output).read() if status == 0 else ""
+        expected = [
+            "quasi-peak multiply                   1    -66.47      -66.47             1",
+            "enable and select broadcast           1    -45.90      -45.90             1",
+            "histogram read-modify-write           1    -28.22      -28.22             1",
+            "SRAM pins                             1    -42.75      -42.75             1",
+            "total                                 4    -66.47     -183.34             4",
+            "other                                      1        0      7.84",
+        ]
+        missing = [line for line in expected if line not in summary]
+        results.append(("four setup paths land one in each of their classes, and the hold path in other",
+                        status == 0 and not missing, log + "\n".join(f"missing: {line}" for line in missing)))
+        status, log = run("grade_reports_broken", output)
+        results.append(("a pin line without its cell is refused",
+                        status == 1 and "line not understood" in log and "remap4987/Y" in log, log))
+        status, log = run("grade_reports_dropped", output)
+        results.append(("an endpoint missing from the full report is refused",
+                        status == 1 and "endpoints differ" in log, log))
+    failed = 0
+    for name, passed, log in results:
+        print(f"grade-cases: {'PASS' if passed else 'FAIL'} {name}")
+        if not passed:
+            print(log)
+            failed += 1
+    print(f"grade-cases: {failed} of {len(results)} cases failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
