@@ -10,14 +10,29 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-FUNC_SDC := constraints/tignish_spe.func.sdc
 # the 1.1 ECO: patches to a copy of the sources, and the stage on the 1.0 routed database
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null)
+
+# the 1.2 speed grade: clk_core at 813.8 ps, by a timing ECO on the routed database of release 1.1
+GRADE := build/grade
+GRADE_PERIOD_NS := 0.8138
+GRADE_SDC := constraints/grade/tignish_spe.func.sdc
+GRADE_CONFIG := flow/grade.mk
+GRADE_START := $(GRADE)/start
+GRADE_START_SPEF := $(GRADE_START)/$(TOP).slow.spef
+
+ifneq ($(GRADE_STAGE),)
+FUNC_SDC := $(GRADE_SDC)
+FLOW_CONFIG := $(GRADE_CONFIG)
+SIGNOFF_CONFIG := signoff/tignish_spe_grade.toml
+else
+FUNC_SDC := constraints/tignish_spe.func.sdc
 FLOW_CONFIG := flow/config.mk
 SIGNOFF_CONFIG := signoff/tignish_spe$(if $(ECO_STAGE),_eco).toml
+endif
 
 SYNTH_VT := RVT LVT
 LAYOUT_VT := $(shell sed -n "s/^export ASAP7_USE_VT = //p" $(FLOW_CONFIG))
@@ -35,6 +50,9 @@ TB_DIR := $(DESIGN_DIR)tb/
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+ifneq ($(GRADE_STAGE),)
+SYNTH_NETLIST := $(ECO)/flow/synth/$(TOP).v
+endif
 ORFS_WORK := $(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
@@ -66,6 +84,7 @@ endef
 # the stamp holds the RTL files that design.json lists, not design.json itself, whose bench settings do not reach the netlist
 synth: $(SYNTH_NETLIST)
 
+ifeq ($(GRADE_STAGE),)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL files"; exit 1; }
 	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(value run_synthesis) $(SYNTH_VT) $(DONT_USE) $(THREADS))
@@ -74,8 +93,31 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@
 	$(run_synthesis)
 	@cat $(SYNTH_DIR)/summary.txt
+endif
 
-ifeq ($(ECO_STAGE),)
+ifneq ($(GRADE_STAGE),)
+# the grade's stage: the release's routed database takes faster Vt flavours on its failing setup paths, timed on
+# sign-off's extraction of that database at the grade's clock
+START_RESULTS := $(ECO)/flow/orfs/results/asap7/$(TOP)/base
+FLOORPLAN_DEF := build/flow/floorplan/$(TOP).def
+# setup margin, hold floor and SLVT budget of the swaps, in ps and percent
+GRADE_SETUP_MARGIN_PS := 5
+GRADE_HOLD_FLOOR_PS := 20
+SLVT_MAX_PCT := 25
+
+$(BUILD)/route/inputs.sha256: FORCE
+	$(call stamp,$@,$(START_RESULTS)/6_final.odb $(GRADE_START_SPEF) flow/grade.tcl $(FLOW_CONFIG) flow/config.mk \
+	  $(FUNC_SDC),$(value run_orfs) $(value run_grade) $(GRADE_SETUP_MARGIN_PS) $(GRADE_HOLD_FLOOR_PS) $(SLVT_MAX_PCT) \
+	  $(THREADS))
+
+$(ROUTE_DEF): $(BUILD)/route/inputs.sha256
+	rm -f $@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	mkdir -p $(RESULTS) $(BUILD)/grade
+	cp $(START_RESULTS)/6_final.odb $(RESULTS)/5_grade_start.odb
+	$(run_grade)
+	$(call write_def,$(RESULTS)/5_route.odb,$@)
+
+else ifeq ($(ECO_STAGE),)
 # floorplan: outline, scan swap, pins, macros, taps and power grid
 floorplan: $(FLOORPLAN_DEF)
 
@@ -223,8 +265,8 @@ driver-check: $(FINAL_DEF)
 	  $(addprefix --port ,$(FLOP_OUTPUTS))
 
 # the ECO's picture marks the cells that it added
-ROUTED_IMAGE := doc/images/$(if $(ECO_STAGE),eco_routed,routed).png
-ROUTED_MARKS := $(if $(ECO_STAGE),$(BUILD)/eco/placement.txt)
+ROUTED_IMAGE := doc/images/$(if $(GRADE_STAGE),grade_routed,$(if $(ECO_STAGE),eco_routed,routed)).png
+ROUTED_MARKS := $(if $(GRADE_STAGE),$(BUILD)/grade/swaps.txt,$(if $(ECO_STAGE),$(BUILD)/eco/placement.txt))
 
 routed-image: $(ROUTED_IMAGE)
 
@@ -235,6 +277,8 @@ $(ROUTED_IMAGE): $(FINAL_DEF) $(FINAL_GDS) flow/routed_image.py
 VIEWS := $(BUILD)/views
 VIEWS_THREADS := 3
 MODES := $(patsubst constraints/$(TOP).%.sdc,%,$(wildcard constraints/$(TOP).*.sdc))
+# the constraints of a mode: the grade has func constraints of its own
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(TOP).$(1).sdc)
 # the timing models are written from the func constraints as handed off, without the boundary drive
 VIEWS_SDC := $(VIEWS)/work/$(TOP).func.model.sdc
 # port slacks of the views' constraints are compared with those of a sign-off run on the same final DEF and
@@ -243,7 +287,7 @@ SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_TIMING := build/signoff/$(SIGNOFF_NAME)_timing
 SIGNOFF_REPORT ?= $(firstword $(wildcard build/signoff/$(SIGNOFF_NAME)/report.json) $(SIGNOFF_TIMING)/report.json)
 PORT_SLACKS = $(PYTHON) scripts/port_slacks.py --signoff $(SIGNOFF_REPORT) --corner slow=SS --corner fast=FF \
-  --input $(FINAL_DEF) $(addprefix --input constraints/$(TOP).,$(addsuffix .sdc,$(MODES)))
+  --input $(FINAL_DEF) $(foreach mode,$(MODES),--input $(call mode_sdc,$(mode)))
 # sign-off times on OpenROAD's extraction of the final DEF, with the platform's rules and RC settings; the router's
 # own extraction of the same layout with the same rules has about 8% more wire capacitance, so the views' SPEF of
 # each corner is extracted in OpenROAD the same way
@@ -268,13 +312,13 @@ readback_liberty = $(foreach lib,$(call asap7_liberty,$(1),$(LAYOUT_VT)),$(if $(
   $(VIEWS))/work/liberty/$(notdir $(lib)),$(lib))) $(SRAM_LIBERTY)
 
 # views of both releases: 1.0's in build/flow/views and the ECO's in build/eco/flow/views
-views: $(VIEWS)/README $(if $(ECO_STAGE),,eco-views)
+views: $(VIEWS)/README $(if $(ECO_STAGE)$(GRADE_STAGE),,eco-views grade-views)
 
 eco-views: eco
 	$(ECO_MAKE) views
 
 $(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) $(RESULTS)/6_final.odb flow/views.tcl flow/views_readback.tcl scripts/pin_order.py \
-  scripts/check_floorplan.py scripts/port_slacks.py $(wildcard constraints/$(TOP).*.sdc) $(SIGNOFF_REPORT) $(RCX_RULES) \
+  scripts/check_floorplan.py scripts/port_slacks.py $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(SIGNOFF_REPORT) $(RCX_RULES) \
   $(RC_SETTINGS)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/work
@@ -409,7 +453,7 @@ clean:
 
 # simulation checks on the RTL and a layout netlist, the final one once it exists, else the placed one:
 # a four-state reset simulation, and a scan shift through every chain
-SIM_DIR ?= $(if $(ECO_STAGE),build/eco/sim,build/sim)
+SIM_DIR ?= $(if $(GRADE_STAGE),$(GRADE)/sim,$(if $(ECO_STAGE),build/eco/sim,build/sim))
 SIM_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(GPLACE_NETLIST))
 SIM_THREADS ?= 4
 SIM_CELLS := $(SIM_DIR)/cells.v
@@ -481,3 +525,47 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_STAGE=1 BUILD=$(ECO)/flow DESIGN_JSO
 .PHONY: eco eco-views
 eco: $(FINAL_DEF) $(FINAL_GDS) $(ECO)/design.json
 	$(ECO_MAKE) final
+
+# release 1.2, the speed grade of version 2: a timing ECO on the routed database of release 1.1, signed off at the
+# grade's clock through a design description of its own
+
+.PHONY: grade grade-src grade-analysis grade-views
+
+grade-src: $(GRADE)/design.json
+
+$(GRADE)/design.json: $(ECO)/design.json $(GRADE_SDC) scripts/grade_design.py
+	mkdir -p $(GRADE)
+	$(PYTHON) scripts/grade_design.py --design $(ECO)/design.json --clock clk_core --period-ns $(GRADE_PERIOD_NS) \
+	  --sdc $(GRADE_SDC) --config $(GRADE_CONFIG) --out $@
+
+# sign-off's extraction of the release's final layout, for the stage's timing
+$(GRADE_START_SPEF): $(ECO)/flow/final/$(TOP).def flow/views.tcl $(RCX_RULES) $(RC_SETTINGS)
+	mkdir -p $(GRADE_START)
+	VIEWS_STEP=parasitics CORNER=slow TOP=$(TOP) VIEWS_DIR=$(abspath $(GRADE_START)) FINAL_DEF=$(abspath $<) \
+	  LIBERTY="$(call asap7_liberty,SS,$(LAYOUT_VT)) $(SRAM_LIBERTY)" LEFS='$(ASAP7_LEFS)' RCX_RULES=$(RCX_RULES) \
+	  RC_SETTINGS=$(RC_SETTINGS) $(EXTRACTOR) -no_splash -no_init -threads 1 -exit flow/views.tcl \
+	  > $(GRADE_START)/parasitics.log 2>&1 || { tail -20 $(GRADE_START)/parasitics.log; exit 1; }
+
+# the grade's own make: the stage chain on the release's netlist and database, at the grade's clock
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE_STAGE=1 BUILD=$(GRADE)/flow DESIGN_JSON=$(ECO_SRC)/design.json
+
+grade: eco $(GRADE)/design.json $(GRADE_START_SPEF)
+	$(GRADE_MAKE) final
+
+grade-views: grade
+	$(GRADE_MAKE) views
+
+# timing of a netlist at the grade's clock on sign-off's extraction: setup at SS and hold at FF by path class, and
+# leakage at TT, each corner in a session of its own
+GRADE_VT := RVT LVT SLVT
+run_grade_analysis = mkdir -p $(1); failed=0; pids=""; for pair in setup:SS hold:FF power:TT; do \
+  step=$${pair%%:*}; corner=$${pair\#\#*:}; \
+  STEP=$$step CORNER=$$corner OUT=$(1) NETLIST=$(2) SPEF=$(3) SDC=$(GRADE_SDC) \
+    LIBERTY="$(call asap7_liberty,$${corner},$(GRADE_VT)) $(SRAM_LIBERTY)" \
+    sta -no_init -no_splash -exit flow/grade_analysis.tcl > $(1)/$$step.log 2>&1 & pids="$$pids $$!"; \
+  done; for pid in $$pids; do wait $$pid || failed=1; done; \
+  test $$failed -eq 0 || { tail -n 20 $(1)/*.log; echo "grade-analysis: a timing session failed"; exit 1; }; \
+  $(PYTHON) scripts/grade_paths.py --reports $(1) --output $(1)/summary.txt && cat $(1)/summary.txt $(1)/power_summary.rpt
+
+grade-analysis: $(GRADE_START_SPEF) flow/grade_analysis.tcl scripts/grade_paths.py
+	$(call run_grade_analysis,$(GRADE)/analysis/start,$(ECO)/flow/final/$(TOP).v,$(GRADE_START_SPEF))

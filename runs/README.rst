@@ -199,6 +199,16 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,511 (56.1%)
      - ``r17_release_1_1.rst``
+   * - R18
+     - see record
+     - analysis of the 1.1 final database at 813.8 ps, no ECO
+     - -66.5 (SS, 813.8 ps)
+     - -31,737
+     - +7.8 (FF)
+     - 
+     - 
+     - 7,511
+     - ``r18_grade_analysis.rst``
 
 Releases
 --------

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/tignish_spe.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tignish_spe.shift.sdc"]
-
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/fakeram7_256x256.sv"]

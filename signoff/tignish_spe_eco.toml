@@ -1,6 +1,14 @@
 include = ["signoff/tignish_spe.limits.toml", "signoff/tignish_spe.common.toml"]
 design = "build/eco/design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/tignish_spe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tignish_spe.shift.sdc"]
+
 [files]
 synth = "build/eco/flow/synth/tignish_spe.v"
 def = "build/eco/flow/final/tignish_spe.def"
