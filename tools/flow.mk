@@ -116,7 +116,7 @@ run_routed_image = QT_QPA_PLATFORM=offscreen SRAM_LEF=$(FLOW_HOME)/platforms/asa
 views_log = $(VIEWS)/work/$(1)$(if $(2),_$(2))$(if $(4),_$(4)).log
 run_views = VIEWS_STEP=$(1) CORNER=$(2) LIBERTY='$(if $(3),$(call asap7_liberty,$(3),$(LAYOUT_VT)) $(SRAM_LIBERTY))' \
   SLOW_LIBERTY='$(call asap7_liberty,SS,$(LAYOUT_VT)) $(SRAM_LIBERTY)' FAST_LIBERTY='$(call asap7_liberty,FF,$(LAYOUT_VT)) $(SRAM_LIBERTY)' \
-  MODE=$(4) MODE_SDC=$(if $(4),constraints/$(TOP).$(4).sdc) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+  MODE=$(4) MODE_SDC=$(if $(4),$(call mode_sdc,$(4))) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
   TOP=$(TOP) VIEWS_DIR=$(abspath $(VIEWS)) STAGE_ODB=$(abspath $(RESULTS))/6_final.odb \
   STAGE_SHA256=$$(sha256sum $(RESULTS)/6_final.odb | cut -d ' ' -f 1) SDC=$(abspath $(VIEWS_SDC)) \
   SPEF=$(abspath $(VIEWS))/$(TOP).$(2).spef TECH_LEF=$(firstword $(ASAP7_LEFS)) \
@@ -130,3 +130,10 @@ run_eco = ECO_START_ODB=5_eco_start.odb ECO_START_SDC=5_eco_start.sdc ECO_CONES=
   ECO_REPORT_DIR=$(abspath $(BUILD))/eco $(run_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
   > $(BUILD)/eco/eco.log 2>&1; grep '^eco:' $(BUILD)/eco/eco.log; \
   grep -q '^eco: done' $(BUILD)/eco/eco.log || { tail -30 $(BUILD)/eco/eco.log; echo "eco: the stage failed"; exit 1; }
+
+# the grade's timing ECO, in the flow's environment like the ECO stage
+run_grade = GRADE_START_ODB=5_grade_start.odb GRADE_START_SPEF=$(abspath $(GRADE_START_SPEF)) GRADE_SDC=$(abspath $(FUNC_SDC)) \
+  GRADE_REPORT_DIR=$(abspath $(BUILD))/grade GRADE_SETUP_MARGIN=$(GRADE_SETUP_MARGIN_PS) GRADE_HOLD_FLOOR=$(GRADE_HOLD_FLOOR_PS) \
+  GRADE_SLVT_MAX_PCT=$(SLVT_MAX_PCT) $(run_orfs) run RUN_SCRIPT=$(abspath flow/grade.tcl) RUN_LOG_NAME_STEM=5_grade \
+  > $(BUILD)/grade/grade.log 2>&1; grep '^grade:' $(BUILD)/grade/grade.log; \
+  grep -q '^grade: done' $(BUILD)/grade/grade.log || { tail -30 $(BUILD)/grade/grade.log; echo "grade: the stage failed"; exit 1; }
