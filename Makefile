@@ -529,7 +529,7 @@ eco: $(FINAL_DEF) $(FINAL_GDS) $(ECO)/design.json
 # release 1.2, the speed grade of version 2: a timing ECO on the routed database of release 1.1, signed off at the
 # grade's clock through a design description of its own
 
-.PHONY: grade grade-src grade-analysis grade-views
+.PHONY: grade grade-src grade-analysis grade-analysis-final grade-views
 
 grade-src: $(GRADE)/design.json
 
@@ -538,13 +538,22 @@ $(GRADE)/design.json: $(ECO)/design.json $(GRADE_SDC) scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py --design $(ECO)/design.json --clock clk_core --period-ns $(GRADE_PERIOD_NS) \
 	  --sdc $(GRADE_SDC) --config $(GRADE_CONFIG) --out $@
 
-# sign-off's extraction of the release's final layout, for the stage's timing
+# sign-off's extraction of a final layout at the slow corner, for the stage's timing and the analysis
+GRADE_VT := RVT LVT SLVT
+GRADE_LEFS := $(firstword $(ASAP7_LEFS)) $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(lastword $(ASAP7_LEFS))
+run_grade_extraction = mkdir -p $(1) && VIEWS_STEP=parasitics CORNER=slow TOP=$(TOP) VIEWS_DIR=$(abspath $(1)) \
+  FINAL_DEF=$(abspath $(2)) LIBERTY="$(call asap7_liberty,SS,$(GRADE_VT)) $(SRAM_LIBERTY)" LEFS='$(GRADE_LEFS)' \
+  RCX_RULES=$(RCX_RULES) RC_SETTINGS=$(RC_SETTINGS) $(EXTRACTOR) -no_splash -no_init -threads 1 -exit flow/views.tcl \
+  > $(1)/parasitics.log 2>&1 || { tail -20 $(1)/parasitics.log; exit 1; }
+
 $(GRADE_START_SPEF): $(ECO)/flow/final/$(TOP).def flow/views.tcl $(RCX_RULES) $(RC_SETTINGS)
-	mkdir -p $(GRADE_START)
-	VIEWS_STEP=parasitics CORNER=slow TOP=$(TOP) VIEWS_DIR=$(abspath $(GRADE_START)) FINAL_DEF=$(abspath $<) \
-	  LIBERTY="$(call asap7_liberty,SS,$(LAYOUT_VT)) $(SRAM_LIBERTY)" LEFS='$(ASAP7_LEFS)' RCX_RULES=$(RCX_RULES) \
-	  RC_SETTINGS=$(RC_SETTINGS) $(EXTRACTOR) -no_splash -no_init -threads 1 -exit flow/views.tcl \
-	  > $(GRADE_START)/parasitics.log 2>&1 || { tail -20 $(GRADE_START)/parasitics.log; exit 1; }
+	$(call run_grade_extraction,$(GRADE_START),$<)
+
+GRADE_FINAL_SPEF := $(GRADE)/analysis/final/$(TOP).slow.spef
+
+$(GRADE_FINAL_SPEF): $(GRADE)/flow/final/$(TOP).def flow/views.tcl $(RCX_RULES) $(RC_SETTINGS)
+	$(call run_grade_extraction,$(dir $@),$<)
 
 # the grade's own make: the stage chain on the release's netlist and database, at the grade's clock
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE_STAGE=1 BUILD=$(GRADE)/flow DESIGN_JSON=$(ECO_SRC)/design.json
@@ -557,7 +566,6 @@ grade-views: grade
 
 # timing of a netlist at the grade's clock on sign-off's extraction: setup at SS and hold at FF by path class, and
 # leakage at TT, each corner in a session of its own
-GRADE_VT := RVT LVT SLVT
 run_grade_analysis = mkdir -p $(1); failed=0; pids=""; for pair in setup:SS hold:FF power:TT; do \
   step=$${pair%%:*}; corner=$${pair\#\#*:}; \
   STEP=$$step CORNER=$$corner OUT=$(1) NETLIST=$(2) SPEF=$(3) SDC=$(GRADE_SDC) \
@@ -569,3 +577,6 @@ run_grade_analysis = mkdir -p $(1); failed=0; pids=""; for pair in setup:SS hold
 
 grade-analysis: $(GRADE_START_SPEF) flow/grade_analysis.tcl scripts/grade_paths.py
 	$(call run_grade_analysis,$(GRADE)/analysis/start,$(ECO)/flow/final/$(TOP).v,$(GRADE_START_SPEF))
+
+grade-analysis-final: $(GRADE_FINAL_SPEF) flow/grade_analysis.tcl scripts/grade_paths.py
+	$(call run_grade_analysis,$(dir $(GRADE_FINAL_SPEF)),$(GRADE)/flow/final/$(TOP).v,$(GRADE_FINAL_SPEF))

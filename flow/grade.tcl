@@ -5,6 +5,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(GRADE_START_ODB)
 
+# the start database holds the cell libraries of the release alone, so the grade's other flavours are read in
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+    puts "grade: reading $lef"
+    read_lef -library $lef
+  }
+}
+
 # sign-off's extraction of the start layout serves both corners, since the rules hold one process model and a
 # swap leaves every wire as it is
 read_spef -corner slow $::env(GRADE_START_SPEF)
