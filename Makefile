@@ -70,7 +70,7 @@ include tools/flow.mk
 
 .PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check driver-check routed-image views \
   signoff-timing signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
-  ci model-test function eco-function floorplan-cases views-cases driver-cases
+  ci model-test function eco-function grade-function floorplan-cases views-cases driver-cases grade-cases
 all: final
 
 # content stamps: a stage is redone when the sha256 of its inputs and settings changes, whatever the dates
@@ -253,7 +253,7 @@ cell-check: $(FINAL_DEF)
 	  --slvt-max-pct 25 --utilisation-pct 54 --utilisation-tolerance 1
 
 pin-check: $(FINAL_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) \
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config flow/config.mk \
 	  --only outline,macros,pins,layers
 
 # from version 2, outputs into other clock domains come straight from a flip-flop, through buffers and inverters
@@ -382,10 +382,12 @@ SIGNOFF_OPTIONS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 signoff-run: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)
 
-# release 1.0 and the 1.1 ECO on its database: the ECO stage counts as a step, and its sign-off steps count as
-# failed if the stage fails
+# release 1.0, the 1.1 ECO on its database and the 1.2 grade on the ECO's: each stage counts as a step, and its
+# sign-off steps count as failed if the stage fails. The grade changes no RTL, so the crossing runs of 1.1 stand
+# for it.
 SIGNOFF_STEPS := signoff-run $(OWN_CHECKS)
 ECO_SIGNOFF_STEPS := $(SIGNOFF_STEPS) driver-check
+GRADE_SIGNOFF_STEPS := $(filter-out crossing-sim,$(ECO_SIGNOFF_STEPS))
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -402,7 +404,18 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	else \
 	  echo "=== 1.1 eco FAILED"; failed=$$((failed + 1 + $(words $(ECO_SIGNOFF_STEPS)))); \
 	fi; \
-	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS) eco $(ECO_SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
+	echo "=== 1.2 grade"; \
+	if $(MAKE) --no-print-directory grade; then \
+	  echo "=== 1.2 grade passed"; \
+	  for step in $(GRADE_SIGNOFF_STEPS); do \
+	    echo "=== 1.2 $$step"; \
+	    if $(GRADE_MAKE) $$step; then echo "=== 1.2 $$step passed"; else echo "=== 1.2 $$step FAILED"; failed=$$((failed + 1)); fi; \
+	  done; \
+	else \
+	  echo "=== 1.2 grade FAILED"; failed=$$((failed + 1 + $(words $(GRADE_SIGNOFF_STEPS)))); \
+	fi; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS) eco $(ECO_SIGNOFF_STEPS) grade $(GRADE_SIGNOFF_STEPS)) steps failed"; \
+	test $$failed -eq 0
 
 # continuous integration, the test command of the README
 ci:
@@ -415,6 +428,10 @@ model-test:
 eco-function: $(ECO)/design.json
 	signoff run signoff/tignish_spe_eco.toml --only lock,design,bench --out build/signoff/eco_function -j 4
 
+# sign-off's function checks of the grade: its design description, and the bench at the grade's clock
+grade-function: $(GRADE)/design.json
+	signoff run signoff/tignish_spe_grade.toml --only design,bench --out build/signoff/grade_function -j 4
+
 # sign-off's function checks: lock, design description, bench, coverage and mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
@@ -424,6 +441,9 @@ floorplan-cases:
 
 views-cases:
 	$(PYTHON) tests/cases/run_views_cases.py
+
+grade-cases:
+	$(PYTHON) tests/cases/run_grade_cases.py
 
 driver-cases:
 	$(PYTHON) tests/cases/run_driver_cases.py $(ASAP7_LEFS)

@@ -5,21 +5,34 @@ grade_reports holds four setup paths and one hold path at 813.8 ps, cut from the
 matching end and summary files, and must pass.
 grade_reports_broken has one pin line of a path without its cell, and must fail on that line.
 grade_reports_dropped lacks the path of one endpoint that the end report still lists, and must fail.
+The grade's design description is written from the release's with the grade's constraints, and refused
+with constraints at another period.
 """
 
+import json
 import os
 import subprocess
 import sys
 import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-SCRIPT = os.path.join(os.path.dirname(os.path.dirname(HERE)), "scripts", "grade_paths.py")
+ROOT = os.path.dirname(os.path.dirname(HERE))
+SCRIPT = os.path.join(ROOT, "scripts", "grade_paths.py")
+DESIGN_SCRIPT = os.path.join(ROOT, "scripts", "grade_design.py")
 GOOD = os.path.join(HERE, "grade_reports")
 
 
 def run(case, output):
     arguments = [sys.executable, SCRIPT, "--reports", os.path.join(HERE, case), "--hold-reports", GOOD,
                  "--output", output]
+    result = subprocess.run(arguments, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def describe(sdc, output):
+    arguments = [sys.executable, DESIGN_SCRIPT, "--design", os.path.join(ROOT, "design.json"), "--clock", "clk_core",
+                 "--period-ns", "0.8138", "--sdc", os.path.join(ROOT, sdc), "--config", "flow/grade.mk",
+                 "--out", output]
     result = subprocess.run(arguments, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -47,6 +60,17 @@ def main():
         status, log = run("grade_reports_dropped", output)
         results.append(("an endpoint missing from the full report is refused",
                         status == 1 and "endpoints differ" in log, log))
+
+        design = os.path.join(directory, "design.json")
+        status, log = describe("constraints/grade/tignish_spe.func.sdc", design)
+        clocks = json.load(open(design))["clocks"] if status == 0 else []
+        core = [clock for clock in clocks if clock["port"] == "clk_core"]
+        results.append(("the grade's description takes clk_core at 0.8138 ns from its constraints",
+                        status == 0 and len(core) == 1 and core[0]["period_ns"] == 0.8138
+                        and core[0]["target_ns"] == 0.8138, log))
+        status, log = describe("constraints/tignish_spe.func.sdc", os.path.join(directory, "refused.json"))
+        results.append(("constraints at 904 ps are refused for the grade",
+                        status == 1 and "not 0.8138 ns" in log, log))
     failed = 0
     for name, passed, log in results:
         print(f"grade-cases: {'PASS' if passed else 'FAIL'} {name}")
