@@ -62,9 +62,13 @@ puts [format "grade: start, %d cells, %d SLVT (at most %d), setup WNS %.1f ps TN
   $cells $slvt $slvt_max $wns $tns $hold]
 
 # the delay that a swap saves, as a share of the cell's delay at SS (the libraries' inverters and NAND2s, x1 and
-# x2, at the median slew and load of the failing paths)
+# x2, at the median slew and load of the failing paths), and what it adds to leakage at TT against an RVT to LVT
+# swap, from the mean leakage of each flavour's cells in release 1.1 and in the first attempt (0.12, 0.93 and
+# 10.2 nW)
 set saving(R) 0.22
 set saving(L) 0.20
+set cost(R) 1.0
+set cost(L) 11.4
 
 # each round takes the worst path of every endpoint under the setup margin, and swaps the cells that save most
 # until the estimated saving covers the endpoint's shortfall; registers and clock cells are left alone, since
@@ -105,12 +109,14 @@ for {set round 1} {$round <= 40} {incr round} {
       set before [lindex $pins [expr {$index - 1}]]
       set delay [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) \
         - max([get_property $before arrival_max_rise], [get_property $before arrival_max_fall])}]
-      lappend candidates [list $name $target [expr {$delay * $saving([vt_of $master])}]]
+      set gain [expr {$delay * $saving([vt_of $master])}]
+      lappend candidates [list $name $target $gain [expr {$gain / $cost([vt_of $master])}]]
     }
 
+    # the cheapest saving first, so that a path takes LVT where that is enough and SLVT only where it is not
     set need [expr {$setup_margin - $slack}]
     set gained 0.0
-    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+    foreach candidate [lsort -real -decreasing -index 3 $candidates] {
       if {$gained >= $need} break
       lassign $candidate name target gain
       if {![dict exists $chosen $name]} {
@@ -144,7 +150,30 @@ for {set round 1} {$round <= 40} {incr round} {
   puts [format "grade: round %d swaps %d cells, %d SLVT, setup WNS %.1f ps TNS %.1f ps, hold %.1f ps" \
     $round [dict size $chosen] $slvt $wns $tns $hold]
 }
+
+# leakage recovery: an SLVT cell goes back to LVT, most slack first, where the design keeps the margin
+set recovered 0
+set slvt_cells {}
+dict for {name old} $swapped {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {[vt_of $master] ne "SL"} continue
+  set pin [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+  lappend slvt_cells [list $name $master [get_property $pin slack_max]]
+}
+foreach entry [lsort -real -decreasing -index 2 $slvt_cells] {
+  lassign $entry name master
+  set lvt [regsub {_SL$} $master _L]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$lvt] 0]
+  if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    continue
+  }
+  puts $swaps [format "%s %s %s recovery" $name $master $lvt]
+  incr slvt -1
+  incr recovered
+}
 close $swaps
+puts "grade: $recovered SLVT cells back to LVT with the margin kept"
 
 lassign [worst_slacks] wns tns hold
 puts [format "grade: %d cells swapped, %d SLVT of %d cells (%.1f %%), setup WNS %.1f ps TNS %.1f ps, hold %.1f ps" \
