@@ -27,3 +27,17 @@ tignish_spe_eco,setup_slack_ns,0.023731
 tignish_spe_eco,synth_cells,44901
 tignish_spe_eco,timed_endpoints,35404
 tignish_spe_eco,wire_length_um,510334
+tignish_spe_grade,bench_cycles_per_frame,512
+tignish_spe_grade,cell_area_um2,7511.12
+tignish_spe_grade,core_area_um2,43529.6
+tignish_spe_grade,die_area_um2,45387.4
+tignish_spe_grade,excepted_endpoints,640
+tignish_spe_grade,exceptions,15
+tignish_spe_grade,hold_slack_ns,0.008515
+tignish_spe_grade,max_delays_ns,10.8138
+tignish_spe_grade,period_ns,0.8138
+tignish_spe_grade,power_mw,71.8924
+tignish_spe_grade,setup_slack_ns,0.005046
+tignish_spe_grade,synth_cells,44901
+tignish_spe_grade,timed_endpoints,35404
+tignish_spe_grade,wire_length_um,510334
