@@ -209,6 +209,27 @@ this table give the paths, the cause and the fix.
      - 
      - 7,511
      - ``r18_grade_analysis.rst``
+   * - R19
+     - b3eeac1
+     - grade attempt 1: Vt swaps, most saving first; sign-off timing, frozen and goals
+     - +5.0 (SS, 813.8 ps)
+     - 0
+     - +8.5 (FF)
+     - 
+     - 
+     - 7,511; 2.6% SLVT
+     - ``r19_grade_eco.rst``
+   * - R19
+     - 1b47c51
+     - grade attempt 2: leakage-aware swaps and SLVT recovery; whole sign-off with ``--record``,
+       SIGNOFF PASS
+     - +5.0 (SS, 813.8 ps)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,511; 1.7% SLVT
+     - ``r19_grade_eco.rst``
 
 Releases
 --------
