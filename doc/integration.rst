@@ -6,7 +6,8 @@ trace and histogram consumers, with its register block on the chip's APB. This p
 integration needs beyond the ports and registers of the interface description. It describes version
 2 of the block (release 1.1, ``ID`` 0x53504502). Figures are of release 1.1 (run R17) where a
 section says so, and of release 1.0 (run R15) elsewhere; the ECO changed none of the latter by more
-than their last digit.
+than their last digit. Release 1.2 is a faster speed grade of the same version and layout, for which
+only the clock changes (see Speed grade 1.2).
 
 Clocks and resets
 -----------------
@@ -348,3 +349,190 @@ router's own extraction, which release 1.0 handed off, has 81.52 pF of wire capa
 sign-off's 75.67 pF and moved port slacks by up to 12.7 ps. Without the reference pins the
 read-back of release 1.0 differed by 148.5 to 316.5 ps. The tightest port figure in the views is the
 ``scan_in`` hold at FF, 7.5 ps against 8.5 ps in sign-off.
+
+Speed grade 1.2
+---------------
+
+Release 1.2 is version 2 of the block with ``clk_core`` at 1.2288 GHz (813.8 ps, 40 x 30.72 MHz)
+in place of 1.10592 GHz (904 ps, 36 x 30.72 MHz). It is the layout of release 1.1 in which 3,161
+cells on the paths that failed at the faster clock have a faster Vt flavour of the same footprint.
+Function, ``ID`` (0x53504502), ports, pins, pin order, outline and LEF footprint are those of
+release 1.1. Sign-off's frozen check of the grade (run R19) compares its final layout with that of
+release 1.1 and finds no change of ports, pins, pin order, outline, placement, clock tree or logic.
+A chip that takes the grade therefore changes only its clock and the views it reads. Interrupt,
+resets, pin order, bring-up and scan chains are as described above for release 1.1, and every
+register and chain is kept (chain 15 at 179).
+
+Clock and constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` runs at 813.8 ps with the same uncertainty (27 ps for setup, 8 ps for hold) and 5% OCV.
+``pclk`` stays at 100 MHz, and the ``shift`` mode is unchanged. The constraints of the grade are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+   * - ``func``
+     - ``constraints/grade/tignish_spe.func.sdc``
+   * - ``shift``
+     - ``constraints/tignish_spe.shift.sdc``, as for release 1.1
+
+The grade's ``func`` file equals the ``func`` constraints of release 1.1 but for the ``clk_core``
+period and three bounds of one ``clk_core`` period, which follow it to 813.8 ps: the two reset inputs
+and the crossings in each direction.
+
+The port budgets keep their values in picoseconds, as the Port timing table gives them, so the share
+of each ``clk_core`` port path inside the block shrinks by 90.2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - Period less budget at 904 ps (ps)
+     - Period less budget at 813.8 ps (ps)
+   * - ``fft_*`` inputs
+     - 380
+     - 524
+     - 433.8
+   * - ``trace_*`` outputs
+     - 400
+     - 504
+     - 413.8
+   * - ``hist_*``, each way
+     - 360
+     - 544
+     - 453.8
+
+Sign-off's worst output setup at SS is that of ``hist_data[52]``, +92.9 ps against +183.1 ps in
+release 1.1. The APB budgets of 4 ns are on ``pclk`` and do not change. The clock tree is that of
+release 1.1, with 16.6 ps of skew at the port registers, and sign-off reports 24.9 ps of clock skew.
+
+Power
+~~~~~
+
+The grade's power comes from the same sustained workload, simulated on the grade's final netlist at
+813.8 ps, with extracted parasitics and the typical corner. Sign-off's figures of both releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 at 904 ps (run R17)
+     - 1.2 at 813.8 ps (run R19)
+   * - total
+     - 67.26 mW
+     - 71.89 mW
+   * - six SRAMs, with 4 mW each added
+     - 43.07 mW
+     - 45.09 mW
+   * - clock tree
+     - 5.20 mW
+     - 5.75 mW
+   * - leakage, SRAMs included
+     - 0.80 mW
+     - 0.81 mW
+   * - static IR drop, worst rail
+     - 1.03%
+     - 1.12% (7.8 mV)
+
+Power rises by 6.9% for 11.1% more clock, because the 24 mW that sign-off adds for the SRAMs does not
+depend on the clock. The rest rises by 10.7%. The SRAM rows and the totals are estimates, as for
+release 1.0.
+
+The grade's standard-cell leakage at TT is 52% above that of release 1.1. The figures below come from
+the static timer at TT with default activity, on sign-off's extraction of each final layout (``make
+grade-analysis`` for 1.1, ``make grade-analysis-final`` for 1.2). They therefore differ from the
+0.025 mW of the Power section, which the workload's activity gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - 1.1 cells
+     - 1.1 leakage (uW)
+     - 1.2 cells
+     - 1.2 leakage (uW)
+   * - RVT
+     - 36,280 (68.1%)
+     - 4.44
+     - 34,028 (63.8%)
+     - 4.21
+   * - LVT
+     - 17,016 (31.9%)
+     - 15.87
+     - 18,353 (34.4%)
+     - 17.17
+   * - SLVT
+     - 0
+     - 0
+     - 915 (1.7%)
+     - 9.54
+   * - total
+     - 53,296
+     - 20.31
+     - 53,296
+     - 30.91
+
+The SLVT cells are 1.7% of the cells, against the specification's limit of 25%, which stands for the
+chassis' leakage budget, and carry 30.9% of the standard-cell leakage. Leakage at the slow corner was
+not computed.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+A chip that takes the grade must take all of its views from ``build/grade/flow/views``, which ``make
+views`` builds beside those of releases 1.0 and 1.1. They are the GDS, LEF abstract, pin order,
+Liberty timing views at the slow and fast corners, netlist, SPEF of each corner and the SDC of each
+mode, the ``func`` SDC written from the grade's constraints. The LEF abstract has the outline, pins
+and obstructions of release 1.1, and adds the SLVT implant layers (``SLVTN``, ``SLVTP``) to the
+obstructions over the whole block, beside the RVT and LVT ones. The netlist,
+the timing views and the ``func`` SDC differ from those of release 1.1 and must not be mixed with
+them. The netlist names SLVT cells, so a chip that times or checks the block from its netlist needs
+the ASAP7 SLVT libraries beside the RVT and LVT ones. No wire changed, so the SPEF has release 1.1's
+wire capacitance of 75.95 pF.
+
+The views are built and read back as for release 1.1 (see Views), against the sign-off run R19. The
+read-back port slacks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Path
+     - Sign-off SS (ps)
+     - Views SS (ps)
+     - Sign-off FF (ps)
+     - Views FF (ps)
+   * - ``func``
+     - output setup, ``hist_data[52]``
+     - 92.9
+     - (to be filled)
+     - 271.0
+     - (to be filled)
+   * - ``func``
+     - output hold, ``trace_data[14]``
+     - 131.4
+     - (to be filled)
+     - 58.9
+     - (to be filled)
+   * - ``func``
+     - input hold, ``scan_in[9]``
+     - 19.6
+     - (to be filled)
+     - 8.5
+     - (to be filled)
+   * - ``shift``
+     - input setup, ``paddr[6]`` to ``u_apb.start_errors[6]``
+     - 4646.6
+     - (to be filled)
+     - 5177.1
+     - (to be filled)
+   * - ``shift``
+     - output setup, ``paddr`` to ``prdata[0]``
+     - 785.4
+     - (to be filled)
+     - 1263.2
+     - (to be filled)
