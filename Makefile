@@ -264,7 +264,7 @@ driver-check: $(FINAL_DEF)
 	$(PYTHON) scripts/check_port_driver.py --netlist $(BUILD)/final/$(TOP).v $(addprefix --lef ,$(ASAP7_LEFS)) \
 	  $(addprefix --port ,$(FLOP_OUTPUTS))
 
-# the ECO's picture marks the cells that it added
+# the ECO's picture marks the cells that it added, the grade's those that it swapped
 ROUTED_IMAGE := doc/images/$(if $(GRADE_STAGE),grade_routed,$(if $(ECO_STAGE),eco_routed,routed)).png
 ROUTED_MARKS := $(if $(GRADE_STAGE),$(BUILD)/grade/swaps.txt,$(if $(ECO_STAGE),$(BUILD)/eco/placement.txt))
 
@@ -311,7 +311,8 @@ ICG_WHEN := when : "(ENA) + (!ENA \* SE)";
 readback_liberty = $(foreach lib,$(call asap7_liberty,$(1),$(LAYOUT_VT)),$(if $(findstring _SEQ_,$(lib)),$(abspath \
   $(VIEWS))/work/liberty/$(notdir $(lib)),$(lib))) $(SRAM_LIBERTY)
 
-# views of both releases: 1.0's in build/flow/views and the ECO's in build/eco/flow/views
+# views of the three releases: 1.0's in build/flow/views, the ECO's in build/eco/flow/views and the grade's in
+# build/grade/flow/views
 views: $(VIEWS)/README $(if $(ECO_STAGE)$(GRADE_STAGE),,eco-views grade-views)
 
 eco-views: eco
@@ -383,11 +384,10 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)
 
 # release 1.0, the 1.1 ECO on its database and the 1.2 grade on the ECO's: each stage counts as a step, and its
-# sign-off steps count as failed if the stage fails. The grade changes no RTL, so the crossing runs of 1.1 stand
-# for it.
+# sign-off steps count as failed if the stage fails
 SIGNOFF_STEPS := signoff-run $(OWN_CHECKS)
 ECO_SIGNOFF_STEPS := $(SIGNOFF_STEPS) driver-check
-GRADE_SIGNOFF_STEPS := $(filter-out crossing-sim,$(ECO_SIGNOFF_STEPS))
+GRADE_SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS)
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -502,6 +502,8 @@ CROSSING_RUNS := commit apb_reset core_reset commit_reset
 CROSSING_CLOCKS := 10.0:3.217 10.0:0.0 10.0:1.921 10.0:2.938 10.0:3.955 10.0:5.876 10.0:6.893 10.0:7.91 10.0:8.927 \
   9.7:1.3 9.7:6.6 10.3:1.3 10.3:6.6
 CROSSING_DIR := $(SIM_DIR)/crossings
+# the grade runs them again at its own clk_core period
+CROSSING_CORE := $(if $(GRADE_STAGE),+period_ns=$(GRADE_PERIOD_NS))
 
 crossing-sim:
 	@mkdir -p $(CROSSING_DIR); failed=0; runs=0; \
@@ -509,7 +511,7 @@ crossing-sim:
 	  period=$${clock%%:*}; offset=$${clock##*:}; \
 	  for run in $(CROSSING_RUNS); do \
 	    log=$(CROSSING_DIR)/$$run-$$period-$$offset.log; runs=$$((runs + 1)); \
-	    if $(call run_bench,$$log,+test=$$run +seed=1 +pclk_period_ns=$$period +pclk_offset_ns=$$offset); then \
+	    if $(call run_bench,$$log,+test=$$run +seed=1 $(CROSSING_CORE) +pclk_period_ns=$$period +pclk_offset_ns=$$offset); then \
 	      echo "crossing-sim: $$run, pclk $$period ns from $$offset ns: passed"; \
 	    else \
 	      echo "crossing-sim: $$run, pclk $$period ns from $$offset ns: FAILED, $$log"; \
