@@ -357,7 +357,7 @@ Release 1.2 is version 2 of the block with ``clk_core`` at 1.2288 GHz (813.8 ps,
 in place of 1.10592 GHz (904 ps, 36 x 30.72 MHz). It is the layout of release 1.1 in which 3,161
 cells on the paths that failed at the faster clock have a faster Vt flavour of the same footprint.
 Function, ``ID`` (0x53504502), ports, pins, pin order, outline and LEF footprint are those of
-release 1.1. Sign-off's frozen check of the grade (run R19) compares its final layout with that of
+release 1.1. Sign-off's frozen check of the grade (release run R20) compares its final layout with that of
 release 1.1 and finds no change of ports, pins, pin order, outline, placement, clock tree or logic.
 A chip that takes the grade therefore changes only its clock and the views it reads. Interrupt,
 resets, pin order, bring-up and scan chains are as described above for release 1.1, and every
@@ -421,7 +421,7 @@ The grade's power comes from the same sustained workload, simulated on the grade
 
    * - Figure
      - 1.1 at 904 ps (run R17)
-     - 1.2 at 813.8 ps (run R19)
+     - 1.2 at 813.8 ps (run R20)
    * - total
      - 67.26 mW
      - 71.89 mW
@@ -494,7 +494,7 @@ them. The netlist names SLVT cells, so a chip that times or checks the block fro
 the ASAP7 SLVT libraries beside the RVT and LVT ones. No wire changed, so the SPEF has release 1.1's
 wire capacitance of 75.95 pF.
 
-The views are built and read back as for release 1.1 (see Views), against the sign-off run R19. The
+The views are built and read back as for release 1.1 (see Views), against the release run R20. The
 read-back port slacks are:
 
 .. list-table::
@@ -509,30 +509,30 @@ read-back port slacks are:
    * - ``func``
      - output setup, ``hist_data[52]``
      - 92.9
-     - (to be filled)
+     - 93.8
      - 271.0
-     - (to be filled)
+     - 270.7
    * - ``func``
      - output hold, ``trace_data[14]``
      - 131.4
-     - (to be filled)
+     - 132.5
      - 58.9
-     - (to be filled)
+     - 59.8
    * - ``func``
      - input hold, ``scan_in[9]``
      - 19.6
-     - (to be filled)
+     - 18.5
      - 8.5
-     - (to be filled)
+     - 7.5
    * - ``shift``
      - input setup, ``paddr[6]`` to ``u_apb.start_errors[6]``
      - 4646.6
-     - (to be filled)
+     - 4646.8
      - 5177.1
-     - (to be filled)
+     - 5177.0
    * - ``shift``
      - output setup, ``paddr`` to ``prdata[0]``
      - 785.4
-     - (to be filled)
+     - 785.4
      - 1263.2
-     - (to be filled)
+     - 1263.2

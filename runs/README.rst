@@ -230,6 +230,17 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,511; 1.7% SLVT
      - ``r19_grade_eco.rst``
+   * - R20
+     - 77fba66
+     - release 1.2: ``make signoff RELEASE=1`` from a clean checkout, 1.0, the ECO and the grade,
+       SIGNOFF PASS for all three; views of all three
+     - +5.0 (SS, 813.8 ps)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,511; 1.7% SLVT
+     - ``r20_release_1_2.rst``
 
 Releases
 --------
@@ -246,3 +257,6 @@ Releases
    * - 1.1
      - cbb3310
      - ``r17_release_1_1.rst``
+   * - 1.2
+     - 77fba66
+     - ``r20_release_1_2.rst``
