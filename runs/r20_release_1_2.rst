@@ -76,8 +76,9 @@ The views of 1.2 were read back within 1.1 ps of the 14 port slacks of this run,
 tolerance, and their SPEF has sign-off's wire capacitance (75.95 pF). Those of 1.0 were within 0.7 ps
 (75.67 pF) and those of 1.1 within 1.1 ps (75.95 pF).
 
-What was not run
-----------------
+CI
+--
 
-* CI ran on a clean clone of commit fca52ab, which differs from the release only in the grade's
-  crossing runs and documents: 16 steps passed in 11 min 51 s.
+CI passed on a clean clone of commit fca52ab, which differs from the release only in the grade's
+crossing runs and documents (16 steps in 11 min 51 s), and on one of commit a04f198, which adds this
+record and the documents' figures (16 steps in 9 min 54 s).
