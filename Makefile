@@ -548,6 +548,27 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_STAGE=1 BUILD=$(ECO)/flow DESIGN_JSO
 eco: $(FINAL_DEF) $(FINAL_GDS) $(ECO)/design.json
 	$(ECO_MAKE) final
 
+# release 1.3, the 32-row derivative of version 2: the patches in rows32/ are applied to a copy of version 2's
+# sources, and the copy is laid out from its own synthesis on an outline of its own
+
+.PHONY: rows32-src
+
+ROWS32 := build/rows32
+ROWS32_SRC := $(ROWS32)/src
+ROWS32_PATCHES := $(sort $(wildcard rows32/*.patch))
+
+rows32-src: $(ROWS32)/design.json
+
+$(ROWS32)/src.sha256: $(ECO)/design.json FORCE
+	$(call stamp,$@,$(ECO)/src.sha256 $(ROWS32_PATCHES),)
+
+$(ROWS32)/design.json: $(ROWS32)/src.sha256
+	rm -rf $(ROWS32_SRC) $@
+	mkdir -p $(ROWS32_SRC)
+	cd $(ECO_SRC) && tar -cf - rtl tb model tests design.json | tar -xf - -C $(abspath $(ROWS32_SRC))
+	for patch in $(ROWS32_PATCHES); do echo "rows32: $$patch"; patch -p1 -s -d $(ROWS32_SRC) < $$patch || exit 1; done
+	sed 's#"\(rtl\|tb\|model\|tests\)/#"$(ROWS32_SRC)/\1/#' $(ROWS32_SRC)/design.json > $@
+
 # release 1.2, the speed grade of version 2: a timing ECO on the routed database of release 1.1, signed off at the
 # grade's clock through a design description of its own
 
