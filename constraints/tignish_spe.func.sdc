@@ -16,7 +16,11 @@ set apb_scan_inputs [get_ports {scan_in[15]}]
 set apb_scan_outputs [get_ports {scan_out[15]}]
 
 # clk_core
-create_clock -name clk_core -period 904 [get_ports clk_core]
+# the speed grade sets its own period before it sources this file; the crossing and reset bounds follow it
+if {![info exists clk_core_period]} {
+  set clk_core_period 904
+}
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -71,7 +75,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # resets
 # both resets are asynchronous to their clocks and enter only reset synchronisers, so they are bounded, not timed
-set_max_delay 904 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
 # a bounded asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
 
@@ -92,10 +96,13 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # clock domain crossings
 # clk_core and pclk are asynchronous: every crossing goes through a synchroniser or a held-data handshake,
 # so its delay is bounded to one clk_core period instead of timed
-set_max_delay 904 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # as above, for the commit and configuration paths from the APB side
-set_max_delay 904 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # asynchronous clocks have no hold relation across a crossing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # as above, from the APB side
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+
+# a later constraint file in the same session starts from the default period again
+unset clk_core_period

@@ -3,17 +3,34 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
 
 def sdc_period_ns(path, clock):
+    """The clk_core period of a grade's constraints, which set it and source the shared func constraints."""
     with open(path) as channel:
         text = channel.read()
+    settings = re.findall(r"^\s*set clk_core_period (\S+)\s*$", text, re.M)
+    if len(settings) != 1:
+        raise ValueError("%s sets clk_core_period %d times" % (path, len(settings)))
+    shared = path
+    sourced = re.findall(r"^source \[file join \[file dirname \[info script\]\] (.+)\]\s*$", text, re.M)
+    if sourced:
+        shared = os.path.normpath(os.path.join(os.path.dirname(path), *sourced[-1].split()))
+        with open(shared) as channel:
+            text = channel.read()
+
+    # the clock and every one-period bound of the shared constraints take the period from the variable
     periods = re.findall(r"^create_clock -name %s -period (\S+) " % re.escape(clock), text, re.M)
-    if len(periods) != 1:
-        raise ValueError("%s has %d create_clock lines for %s" % (path, len(periods), clock))
-    return float(periods[0]) / 1000.0
+    if periods != ["$clk_core_period"]:
+        raise ValueError("%s creates %s with the periods %s, not once with $clk_core_period" % (shared, clock, periods))
+    bounds = re.findall(r"^set_max_delay (\S+) ", text, re.M)
+    literal = [bound for bound in bounds if bound != "$clk_core_period"]
+    if not bounds or literal:
+        raise ValueError("%s has %d one-period bounds, of which %d are not $clk_core_period" % (shared, len(bounds), len(literal)))
+    return float(settings[0]) / 1000.0, len(bounds)
 
 
 def main():
@@ -27,7 +44,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        constrained = sdc_period_ns(args.sdc, args.clock)
+        constrained, bounds = sdc_period_ns(args.sdc, args.clock)
         with open(args.design) as channel:
             design = json.load(channel)
     except (OSError, ValueError) as error:
@@ -51,7 +68,7 @@ def main():
     with open(args.out, "w") as channel:
         json.dump(design, channel, indent=2)
         channel.write("\n")
-    print("grade_design: %s at %.4f ns in %s" % (args.clock, args.period_ns, args.out))
+    print("grade_design: %s at %.4f ns with %d one-period bounds in %s" % (args.clock, args.period_ns, bounds, args.out))
     return 0
 
 

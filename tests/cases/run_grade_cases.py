@@ -6,11 +6,12 @@ matching end and summary files, and must pass.
 grade_reports_broken has one pin line of a path without its cell, and must fail on that line.
 grade_reports_dropped lacks the path of one endpoint that the end report still lists, and must fail.
 The grade's design description is written from the release's with the grade's constraints, and refused
-with constraints at another period.
+with constraints at another period, and with shared constraints that give one crossing bound as a number.
 """
 
 import json
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -71,6 +72,18 @@ def main():
         status, log = describe("constraints/tignish_spe.func.sdc", os.path.join(directory, "refused.json"))
         results.append(("constraints at 904 ps are refused for the grade",
                         status == 1 and "not 0.8138 ns" in log, log))
+
+        # a copy of the shared constraints with the pclk to clk_core bound written as 904
+        os.makedirs(os.path.join(directory, "constraints", "grade"))
+        shared = open(os.path.join(ROOT, "constraints", "tignish_spe.func.sdc")).read()
+        literal, count = re.subn(r"^set_max_delay \$clk_core_period (-ignore_clock_latency -from \[get_clocks pclk\])",
+                                 r"set_max_delay 904 \1", shared, flags=re.M)
+        open(os.path.join(directory, "constraints", "tignish_spe.func.sdc"), "w").write(literal)
+        grade = os.path.join(directory, "constraints", "grade", "tignish_spe.func.sdc")
+        open(grade, "w").write(open(os.path.join(ROOT, "constraints", "grade", "tignish_spe.func.sdc")).read())
+        status, log = describe(grade, os.path.join(directory, "literal.json"))
+        results.append(("shared constraints with a crossing bound of 904 ps are refused for the grade",
+                        count == 1 and status == 1 and "1 are not $clk_core_period" in log, log))
     failed = 0
     for name, passed, log in results:
         print(f"grade-cases: {'PASS' if passed else 'FAIL'} {name}")
