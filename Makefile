@@ -19,7 +19,9 @@ ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null)
 # the 1.2 speed grade: clk_core at 813.8 ps, by a timing ECO on the routed database of release 1.1
 GRADE := build/grade
 GRADE_PERIOD_NS := 0.8138
+# the grade's constraints set the period and source the shared func constraints
 GRADE_SDC := constraints/grade/tignish_spe.func.sdc
+SHARED_SDC := constraints/tignish_spe.func.sdc
 GRADE_CONFIG := flow/grade.mk
 GRADE_START := $(GRADE)/start
 GRADE_START_SPEF := $(GRADE_START)/$(TOP).slow.spef
@@ -28,6 +30,10 @@ ifneq ($(GRADE_STAGE),)
 FUNC_SDC := $(GRADE_SDC)
 FLOW_CONFIG := $(GRADE_CONFIG)
 SIGNOFF_CONFIG := signoff/tignish_spe_grade.toml
+else ifneq ($(ROWS32_STAGE),)
+FUNC_SDC := constraints/tignish_spe.func.sdc
+FLOW_CONFIG := flow/rows32.mk
+SIGNOFF_CONFIG := signoff/tignish_spe_rows32.toml
 else
 FUNC_SDC := constraints/tignish_spe.func.sdc
 FLOW_CONFIG := flow/config.mk
@@ -107,7 +113,7 @@ SLVT_MAX_PCT := 25
 
 $(BUILD)/route/inputs.sha256: FORCE
 	$(call stamp,$@,$(START_RESULTS)/6_final.odb $(GRADE_START_SPEF) flow/grade.tcl $(FLOW_CONFIG) flow/config.mk \
-	  $(FUNC_SDC),$(value run_orfs) $(value run_grade) $(GRADE_SETUP_MARGIN_PS) $(GRADE_HOLD_FLOOR_PS) $(SLVT_MAX_PCT) \
+	  $(FUNC_SDC) $(SHARED_SDC),$(value run_orfs) $(value run_grade) $(GRADE_SETUP_MARGIN_PS) $(GRADE_HOLD_FLOOR_PS) $(SLVT_MAX_PCT) \
 	  $(THREADS))
 
 $(ROUTE_DEF): $(BUILD)/route/inputs.sha256
@@ -253,7 +259,7 @@ cell-check: $(FINAL_DEF)
 	  --slvt-max-pct 25 --utilisation-pct 54 --utilisation-tolerance 1
 
 pin-check: $(FINAL_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) \
 	  --only outline,macros,pins,layers
 
 # from version 2, outputs into other clock domains come straight from a flip-flop, through buffers and inverters
@@ -265,7 +271,7 @@ driver-check: $(FINAL_DEF)
 	  $(addprefix --port ,$(FLOP_OUTPUTS))
 
 # the ECO's picture marks the cells that it added, the grade's those that it swapped
-ROUTED_IMAGE := doc/images/$(if $(GRADE_STAGE),grade_routed,$(if $(ECO_STAGE),eco_routed,routed)).png
+ROUTED_IMAGE := doc/images/$(if $(GRADE_STAGE),grade_routed,$(if $(ECO_STAGE),eco_routed,$(if $(ROWS32_STAGE),rows32_routed,routed))).png
 ROUTED_MARKS := $(if $(GRADE_STAGE),$(BUILD)/grade/swaps.txt,$(if $(ECO_STAGE),$(BUILD)/eco/placement.txt))
 
 routed-image: $(ROUTED_IMAGE)
@@ -473,7 +479,7 @@ clean:
 
 # simulation checks on the RTL and a layout netlist, the final one once it exists, else the placed one:
 # a four-state reset simulation, and a scan shift through every chain
-SIM_DIR ?= $(if $(GRADE_STAGE),$(GRADE)/sim,$(if $(ECO_STAGE),build/eco/sim,build/sim))
+SIM_DIR ?= $(if $(GRADE_STAGE),$(GRADE)/sim,$(if $(ECO_STAGE),build/eco/sim,$(if $(ROWS32_STAGE),build/rows32/sim,build/sim)))
 SIM_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(GPLACE_NETLIST))
 SIM_THREADS ?= 4
 SIM_CELLS := $(SIM_DIR)/cells.v
@@ -556,18 +562,36 @@ eco: $(FINAL_DEF) $(FINAL_GDS) $(ECO)/design.json
 ROWS32 := build/rows32
 ROWS32_SRC := $(ROWS32)/src
 ROWS32_PATCHES := $(sort $(wildcard rows32/*.patch))
+ROWS32_CONFIG := flow/rows32.mk
 
 rows32-src: $(ROWS32)/design.json
 
 $(ROWS32)/src.sha256: $(ECO)/design.json FORCE
-	$(call stamp,$@,$(ECO)/src.sha256 $(ROWS32_PATCHES),)
+	$(call stamp,$@,$(ECO)/src.sha256 $(ROWS32_PATCHES),$(ROWS32_CONFIG))
 
 $(ROWS32)/design.json: $(ROWS32)/src.sha256
 	rm -rf $(ROWS32_SRC) $@
 	mkdir -p $(ROWS32_SRC)
 	cd $(ECO_SRC) && tar -cf - rtl tb model tests design.json | tar -xf - -C $(abspath $(ROWS32_SRC))
 	for patch in $(ROWS32_PATCHES); do echo "rows32: $$patch"; patch -p1 -s -d $(ROWS32_SRC) < $$patch || exit 1; done
-	sed 's#"\(rtl\|tb\|model\|tests\)/#"$(ROWS32_SRC)/\1/#' $(ROWS32_SRC)/design.json > $@
+	sed -e 's#"\(rtl\|tb\|model\|tests\)/#"$(ROWS32_SRC)/\1/#' -e 's#"flow/config.mk"#"$(ROWS32_CONFIG)"#' \
+	  $(ROWS32_SRC)/design.json > $@
+
+# the derivative's own make: the whole stage chain from its own synthesis, on its own outline
+ROWS32_MAKE = $(MAKE) --no-print-directory ROWS32_STAGE=1 BUILD=$(ROWS32)/flow DESIGN_JSON=$(ROWS32_SRC)/design.json
+
+.PHONY: rows32 rows32-synth rows32-place rows32-views
+rows32-synth: $(ROWS32)/design.json
+	$(ROWS32_MAKE) synth
+
+rows32-place: $(ROWS32)/design.json
+	$(ROWS32_MAKE) place
+
+rows32: $(ROWS32)/design.json
+	$(ROWS32_MAKE) final
+
+rows32-views: rows32
+	$(ROWS32_MAKE) views
 
 # release 1.2, the speed grade of version 2: a timing ECO on the routed database of release 1.1, signed off at the
 # grade's clock through a design description of its own
@@ -576,7 +600,7 @@ $(ROWS32)/design.json: $(ROWS32)/src.sha256
 
 grade-src: $(GRADE)/design.json
 
-$(GRADE)/design.json: $(ECO)/design.json $(GRADE_SDC) scripts/grade_design.py
+$(GRADE)/design.json: $(ECO)/design.json $(GRADE_SDC) $(SHARED_SDC) scripts/grade_design.py
 	mkdir -p $(GRADE)
 	$(PYTHON) scripts/grade_design.py --design $(ECO)/design.json --clock clk_core --period-ns $(GRADE_PERIOD_NS) \
 	  --sdc $(GRADE_SDC) --config $(GRADE_CONFIG) --out $@
@@ -606,6 +630,45 @@ grade: eco $(GRADE)/design.json $(GRADE_START_SPEF)
 
 grade-views: grade
 	$(GRADE_MAKE) views
+
+# a change to a shared script, setting or constraint must leave releases 1.0 to 1.2 as they were: their
+# floorplan, placed and final DEF, final netlist and GDS are compared with a reference build, such as that
+# of a release run, apart from dates
+COMPARED_STAGES := floorplan/$(TOP).def place/$(TOP).def final/$(TOP).def final/$(TOP).v final/$(TOP).gds
+
+.PHONY: compare-releases
+compare-releases:
+	@test -n "$(REFERENCE)" || { echo "compare-releases: give REFERENCE, the build folder of a reference run"; exit 1; }
+	$(PYTHON) scripts/compare_builds.py --build build --reference $(REFERENCE) \
+	  $(addprefix flow/,$(COMPARED_STAGES)) $(addprefix eco/flow/,$(filter final/%,$(COMPARED_STAGES))) \
+	  $(addprefix grade/flow/,$(filter final/%,$(COMPARED_STAGES)))
+
+# standard-cell leakage of every release's final netlist at SS and TT, each corner in a session of its own,
+# from the timer's default activity; the SRAM has one Liberty view, at TT, which the flow lists for every
+# corner, so its leakage is given once, from that view, as an estimate
+LEAKAGE := build/leakage
+LEAKAGE_RELEASES := 1.0:build/flow:$(SHARED_SDC) 1.1:$(ECO)/flow:$(SHARED_SDC) 1.2:$(GRADE)/flow:$(GRADE_SDC) \
+  1.3:$(ROWS32)/flow:$(SHARED_SDC)
+
+.PHONY: leakage
+leakage: flow/grade_analysis.tcl
+	@mkdir -p $(LEAKAGE); failed=0; pids=""; for release in $(LEAKAGE_RELEASES); do \
+	  name=$${release%%:*}; rest=$${release\#*:}; build=$${rest%%:*}; sdc=$${rest\#*:}; \
+	  test -f $$build/final/$(TOP).v || { echo "leakage: release $$name has no final netlist in $$build"; exit 1; }; \
+	  for corner in SS TT; do \
+	    STEP=power CORNER=$$corner OUT=$(LEAKAGE)/$$name/$$corner NETLIST=$$build/final/$(TOP).v \
+	      SPEF=$$build/final/$(TOP).spef SDC=$$sdc LIBERTY="$(call asap7_liberty,$${corner},$(GRADE_VT)) $(SRAM_LIBERTY)" \
+	      sta -no_init -no_splash -exit flow/grade_analysis.tcl > $(LEAKAGE)/$$name-$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed -eq 0 || { tail -n 5 $(LEAKAGE)/*.log; echo "leakage: a power session failed"; exit 1; }
+	@printf '%-8s %-6s %18s %14s\n' release corner "standard cells uW" "SRAMs uW"
+	@for release in $(LEAKAGE_RELEASES); do name=$${release%%:*}; for corner in SS TT; do \
+	  awk -v name=$$name -v corner=$$corner '/^leakage standard cells/ {cells = $$4} /^leakage macro/ {macro = $$3} \
+	    END {if (cells == "") exit 1; printf "%-8s %-6s %18.2f %14s\n", name, corner, cells * 1e6, \
+	    corner == "TT" ? sprintf("%.1f", macro * 1e6) : "no view"}' $(LEAKAGE)/$$name/$$corner/power_summary.rpt \
+	    || { echo "leakage: no standard-cell figure for $$name at $$corner"; exit 1; }; \
+	done; done | tee $(LEAKAGE)/summary.txt
 
 # timing of a netlist at the grade's clock on sign-off's extraction: setup at SS and hold at FF by path class, and
 # leakage at TT, each corner in a session of its own

@@ -35,6 +35,8 @@ export MAX_ROUTING_LAYER = M7
 
 # macro placement
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+# facing pairs west to east, western macro first
+export SRAM_PAIRS = u_state_bank0:u_state_bank1 u_hist_set0_lo:u_hist_set1_lo u_hist_set0_hi:u_hist_set1_hi
 export SRAM_CHANNEL_UM = 15
 export SRAM_HALO_UM = 2
 export SRAM_MOUTH_UM = 5

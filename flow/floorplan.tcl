@@ -26,17 +26,18 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
-if {[llength $macros] != 6} {
-  error "floorplan: expected six SRAM macros, found [llength $macros]"
+set pairs [llength $::env(SRAM_PAIRS)]
+if {[llength $macros] != 2 * $pairs} {
+  error "floorplan: expected [expr {2 * $pairs}] SRAM macros in $pairs pairs, found [llength $macros]"
 }
 
-# SRAM row width: three facing pairs, a channel inside each pair and a halo at the ends and between pairs
+# SRAM row width: facing pairs, a channel inside each pair and a halo at the ends and between pairs
 set sram [[lindex $macros 0] getMaster]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set channel $::env(SRAM_CHANNEL_UM)
 set halo $::env(SRAM_HALO_UM)
-set row_width [expr {6 * $sram_width + 3 * $channel + 4 * $halo}]
+set row_width [expr {2 * $pairs * $sram_width + $pairs * $channel + ($pairs + 1) * $halo}]
 
 # fixed outline: the netlist must fit the core at the specified starting utilisation, and the SRAM row must
 # fit its width with the row's south edge on the pin layer's track pitch

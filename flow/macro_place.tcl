@@ -13,21 +13,25 @@ foreach inst [$block getInsts] {
   }
   dict set sram $wrapper $inst
 }
-set pairs {
-  {u_state_bank0 u_state_bank1}
-  {u_hist_set0_lo u_hist_set1_lo}
-  {u_hist_set0_hi u_hist_set1_hi}
-}
+# facing pairs west to east, each as west:east
+set pairs [lmap pair $::env(SRAM_PAIRS) { split $pair : }]
 if {[dict size $sram] != 2 * [llength $pairs]} {
   error "macro_place: found [dict size $sram] SRAMs: [dict keys $sram]"
 }
+foreach pair $pairs {
+  foreach name $pair {
+    if {![dict exists $sram $name]} {
+      error "macro_place: no SRAM $name among [dict keys $sram]"
+    }
+  }
+}
 
-set master [[dict get $sram u_state_bank0] getMaster]
+set master [[dict get $sram [lindex $pairs 0 0]] getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 set channel $::env(SRAM_CHANNEL_UM)
 set halo $::env(SRAM_HALO_UM)
-set row_width [expr {6 * $width + 3 * $channel + 4 * $halo}]
+set row_width [expr {2 * [llength $pairs] * $width + [llength $pairs] * $channel + ([llength $pairs] + 1) * $halo}]
 
 # centred along the north edge, top edges flush with the core
 set core_lx [expr {double([$core xMin]) / $dbu}]

@@ -18,23 +18,32 @@ NORTH = [
     ("interrupt", ["irq"]),
     ("scan", ["scan_"]),
 ]
-SRAM_ROW = [
-    ("u_state_bank0", "FN"), ("u_state_bank1", "N"),
-    ("u_hist_set0_lo", "FN"), ("u_hist_set1_lo", "N"),
-    ("u_hist_set0_hi", "FN"), ("u_hist_set1_hi", "N"),
-]
 SRAM_MASTER = "fakeram7_256x256"
 CHECKS = ["utilisation", "outline", "macros", "keepouts", "pins", "layers", "chains"]
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
     with open(path) as config:
         for line in config:
+            included = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+            if included:
+                read_config(os.path.join(os.path.dirname(path), included.group(1)), settings)
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
+
+
+def sram_row(settings):
+    """The SRAMs west to east with their orientations: the western macro of each pair is mirrored."""
+    if "SRAM_PAIRS" not in settings:
+        raise KeyError("the flow's settings lack SRAM_PAIRS")
+    row = []
+    for pair in settings["SRAM_PAIRS"].split():
+        west, east = pair.split(":")
+        row += [(west, "FN"), (east, "N")]
+    return row
 
 
 def read_lef_sizes(paths):
@@ -114,6 +123,7 @@ class Checker:
         self.config = config
         self.sizes = sizes
         self.floorplan = floorplan
+        self.sram_row = sram_row(config)
         self.failures = 0
 
     def report(self, check, ok, text):
@@ -181,10 +191,10 @@ class Checker:
     def check_macros(self):
         core = self.core(self.layout)
         boxes = self.macro_boxes(self.layout)
-        names = [name for name, _ in SRAM_ROW]
+        names = [name for name, _ in self.sram_row]
         ordered = sorted(boxes, key=lambda name: boxes[name][0])
         self.report("macros", ordered == names, "west to east: %s" % " ".join(ordered))
-        for name, orient in SRAM_ROW:
+        for name, orient in self.sram_row:
             if name not in boxes:
                 self.report("macros", False, "%s is missing" % name)
                 continue
@@ -204,7 +214,7 @@ class Checker:
 
     def check_keepouts(self):
         boxes = self.macro_boxes(self.layout)
-        names = [name for name, _ in SRAM_ROW]
+        names = [name for name, _ in self.sram_row]
         for west, east in zip(names[0::2], names[1::2]):
             if west not in boxes or east not in boxes:
                 self.report("keepouts", False, "no channel between %s and %s" % (west, east))
