@@ -496,9 +496,11 @@ lie on that pitch from their own origin. The result is a core of 255.10 x 170.64
 53.8% starting utilisation by this count, and 54.2% with the tap cells. The logic band below the row is about 84 um high.
 With the 2.16 um margin the die is 259.416 x 174.960 um (45,387 um2).
 
-This outline was derived from the netlist at RTL freeze and is fixed since, so a later netlist (an
-ECO patch, a derivative) cannot move it under the chip's floorplan. The floorplan stops with a
-message when a netlist would fill the fixed core beyond 55%, one point over the target, or when the
+This outline is the 64-row block's. It was derived from the netlist at RTL freeze and is fixed
+since, so a later netlist of the 64-row block (an ECO patch) cannot move it under the chip's
+floorplan. The 32-row derivative has an outline of its own (see 32-row derivative below), derived
+once from its first synthesis in the same way and fixed from then on. The floorplan stops with a
+message when a netlist would fill its fixed core beyond 55%, one point over the target, or when the
 SRAM row no longer fits it.
 
 .. list-table::
@@ -538,6 +540,52 @@ upper layers over the channels.
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 stripes that cross the
 SRAMs' M4 rails, M7 straps, and M8 and M9 straps that are the block's supply pins, sized for 3%
 static drop per rail with 4 mW per SRAM.
+
+32-row derivative
+~~~~~~~~~~~~~~~~~
+
+The derivative is version 2 with ``HIST_ROWS`` = 32. Each histogram set is one SRAM, so it has four
+SRAMs in place of six. Its first synthesis gives 5,521 um2 of standard cells (40,308 cells), 6,039
+um2 with the flip-flops counted at the size of their scan twins, and the four SRAMs take 11,172 um2.
+At 54% the core is about 31,870 um2, or 218.6 x 145.8 um at 1.5:1. The height is rounded to a
+multiple of 2.16 um, the least common multiple of the 0.27 um row and the 0.048 um M4 pitch, so that
+the rows fit exactly and the SRAM row's south edge stays on the M4 track pitch. This gives a core of
+220.266 x 144.720 um (1.52:1) at 54.0% starting utilisation by this count, and a die of 224.586 x
+149.040 um (33,472 um2).
+
+The SRAMs stand in one row along the north edge, two facing pairs with the same 15 um channels and
+2 um halos, so the row is 4 x 33.25 + 2 x 15 + 3 x 2 = 169.0 um wide and leaves 25.6 um of north
+edge on either side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair, west to east
+     - West macro (mirrored, MY)
+     - East macro (R0)
+   * - state banks
+     - ``u_state_bank0``
+     - ``u_state_bank1``
+   * - histogram sets
+     - ``u_hist_set0_lo``
+     - ``u_hist_set1_lo``
+
+The order follows the data flow. The state banks are read and written by both detector lanes, which
+take the west half of the logic band, so their channel mouth lies above the lanes. The two
+histogram sets share the merge, the adders and the drain, so their pair sits above the merge and
+update logic, and the drain and readout registers take the south-east corner beside the readout
+pins. The trace registers stay at the middle of the south edge, between the two pairs' logic. The
+logic band below the row is 60.7 um high, and the two corners beside the row add 25.6 x 84 um
+each. The APB registers and crossings sit at the north side of the band near the middle, under the
+gap between the pairs.
+
+The pins keep the 64-row block's edges, groups and order, so the derivative is pin-compatible in
+order with release 1.1, though not in position. The 246 south pins and the gaps between their
+groups share 220.3 um of edge, a pitch of about 0.85 um, 17 M5 tracks. The north pins take the
+middle half of the north edge, about 0.8 um apart, and reach the APB registers on M7 over the SRAMs.
+The power grid, the clock tree and the scan chains are built by the same scripts and settings as
+for the 64-row block. Only the outline and the list of SRAM pairs differ, and both are settings of
+the derivative's flow configuration (``flow/rows32.mk``).
 
 Clock tree
 ----------
