@@ -653,7 +653,7 @@ LEAKAGE_RELEASES := 1.0:build/flow:$(SHARED_SDC) 1.1:$(ECO)/flow:$(SHARED_SDC) 1
 .PHONY: leakage
 leakage: flow/grade_analysis.tcl
 	@mkdir -p $(LEAKAGE); failed=0; pids=""; for release in $(LEAKAGE_RELEASES); do \
-	  name=$${release%%:*}; rest=$${release\#*:}; build=$${rest%%:*}; sdc=$${rest\#*:}; \
+	  name=$${release%%:*}; rest=$${release#*:}; build=$${rest%%:*}; sdc=$${rest#*:}; \
 	  test -f $$build/final/$(TOP).v || { echo "leakage: release $$name has no final netlist in $$build"; exit 1; }; \
 	  for corner in SS TT; do \
 	    STEP=power CORNER=$$corner OUT=$(LEAKAGE)/$$name/$$corner NETLIST=$$build/final/$(TOP).v \
