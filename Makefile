@@ -593,6 +593,18 @@ rows32: $(ROWS32)/design.json
 rows32-views: rows32
 	$(ROWS32_MAKE) views
 
+# for CI: the derivative's design description and bench, and its flow through placement with the flow's and
+# the floorplan's checks
+.PHONY: rows32-function rows32-ci-flow rows32-fpcheck
+rows32-function: $(ROWS32)/design.json
+	signoff run signoff/tignish_spe_rows32.toml --only lock,design,bench --out build/signoff/rows32_function -j 4
+
+rows32-ci-flow: $(ROWS32)/design.json
+	$(ROWS32_MAKE) ci-flow
+
+rows32-fpcheck: $(ROWS32)/design.json
+	$(ROWS32_MAKE) fpcheck
+
 # release 1.2, the speed grade of version 2: a timing ECO on the routed database of release 1.1, signed off at the
 # grade's clock through a design description of its own
 
