@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
+import argparse
 import copy
 import math
+import os
 import random
 import sys
 from dataclasses import dataclass, field
@@ -9,13 +11,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from spe_model import (PAIRS, Config, Engine, antilog_magnitude, average_level,  # noqa: E402
-                       log2_level, power_level, row_of, to_average)
+from spe_model import (PAIRS, SHORTEST_WINDOW, Config, Engine, antilog_magnitude,  # noqa: E402
+                       average_level, log2_level, power_level, row_of, to_average)
 
 CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 tests/gen_cases.py"
-HIST_ROWS = 64
-DRAIN_BEATS = 128 * HIST_ROWS // 4
 
 # memory sizes of the testbench
 MAX_PATTERNS = 64
@@ -104,13 +104,30 @@ TRACE_LATENCY_MARGIN = 64
 # a quasi-peak scale at which a meter of 1 has a trace field of its own, 0x2200, apart from a meter of 0
 METER_ONE_SCALE = 0x6200
 
-# window and hist_ready probability of the readout run, so that a drain held low three times ends before the next swap
-READOUT_WINDOW = 10
+# hist_ready probability of the readout run
 READOUT_READY = 0.6
 
 # windows long enough for eight hits a frame to saturate a 16-bit counter, and to reach its top bit
 SATURATION_FRAMES = 8200
 TOP_BIT_FRAMES = 4100
+
+
+def use_rows(rows):
+    """Sizes and timings that follow the histogram's row count."""
+    global HIST_ROWS, DRAIN_BEATS, DRAIN_FRAMES, SHORTEST, READOUT_WINDOW, READOUT_LOWS
+    HIST_ROWS = rows
+    DRAIN_BEATS = 128 * rows // 4
+    DRAIN_FRAMES = DRAIN_BEATS // PAIRS
+    SHORTEST = SHORTEST_WINDOW[rows]
+
+    # window of the readout run, so that a drain at a hist_ready probability of READOUT_READY, held low for half a
+    # frame three times, ends more than 500 steps before the next swap by the drain estimate; the holds start early,
+    # midway and late in the drain, in steps after the swap
+    READOUT_WINDOW = {64: 10, 48: 9, 32: 7}[rows]
+    READOUT_LOWS = [steps * rows // 64 for steps in (200, 3 * PAIRS + 50, 6 * PAIRS + 400)]
+
+
+use_rows(64)
 
 
 def coefficient(mantissa, shift):
@@ -584,7 +601,7 @@ def plain_frames(run, count, patterns, segment_start=True, **first_options):
 def workload():
     run = Run("workload", 11)
     patterns = live_patterns(run, 12)
-    run.prologue(trace_frames=1, hist_frames=5, ref_level=0x3200, row_shift=7)
+    run.prologue(trace_frames=1, hist_frames=SHORTEST, ref_level=0x3200, row_shift=7)
     run.write((0, 0), IRQ_ENABLE, ERROR_EVENTS)
     run.forbid_irq((0, 0), True)
     run.sync((0, 0))
@@ -765,7 +782,7 @@ def commit():
     run.read(at, STATUS, 0, 0xFFFFFFFF)
 
     # refused commits
-    run.configure(at, hist_frames=4, trace_frames=1)
+    run.configure(at, hist_frames=SHORTEST - 1, trace_frames=1)
     run.write(at, CTRL, COMMIT | QP_RESTART, error=True)
     run.read(at, STATUS, CONFIG_ERROR, 0xFFF)
     run.read(at, CTRL, 0)
@@ -809,18 +826,20 @@ def commit():
     run.commit((5, 40), loads=6)
     run.poll((6, 200), STATUS, 0, COMMIT_BUSY)
 
-    # drain-done interrupt
-    run.forbid_irq((8, 0), False)
-    run.write((8, 0), IRQ_ENABLE, DRAIN_DONE)
-    run.read((8, 0), STATUS, 0, DRAIN_DONE)
-    run.irq((8, 0), 0)
-    run.read((9, 400), STATUS, DRAIN_DONE, DRAIN_DONE)
-    run.irq((9, 400), 1)
-    run.write((9, 400), STATUS, DRAIN_DONE)
-    run.read((9, 400), STATUS, 0, DRAIN_DONE)
-    run.irq((9, 400), 0)
-    run.write((9, 400), IRQ_ENABLE, ERROR_EVENTS)
-    run.forbid_irq((9, 400), True)
+    # drain-done interrupt, around the end of the drain from the swap in frame 5
+    before = (4 + DRAIN_FRAMES, 0)
+    after = (5 + DRAIN_FRAMES, 400)
+    run.forbid_irq(before, False)
+    run.write(before, IRQ_ENABLE, DRAIN_DONE)
+    run.read(before, STATUS, 0, DRAIN_DONE)
+    run.irq(before, 0)
+    run.read(after, STATUS, DRAIN_DONE, DRAIN_DONE)
+    run.irq(after, 1)
+    run.write(after, STATUS, DRAIN_DONE)
+    run.read(after, STATUS, 0, DRAIN_DONE)
+    run.irq(after, 0)
+    run.write(after, IRQ_ENABLE, ERROR_EVENTS)
+    run.forbid_irq(after, True)
 
     # a new scale without a restart is not used
     run.configure((10, 40), qp_scale=0x4400, avg_shift=4)
@@ -874,35 +893,39 @@ def backpressure():
     run.read((26, 100), STATUS, HIST_OVERRUN, HIST_OVERRUN)
     run.irq((26, 100), 1)
     run.ready((26, 256), READY_HIGH)
-    run.write((31, 300), STATUS, HIST_OVERRUN)
-    run.read((31, 300), STATUS, 0, HIST_OVERRUN)
-    run.irq((31, 300), 0)
-    run.forbid_irq((31, 300), True)
+
+    # the held drain ends in frame 26 + DRAIN_FRAMES, and the waiting swap takes place in the frame after it
+    swap = 27 + DRAIN_FRAMES
+    run.write((swap, 300), STATUS, HIST_OVERRUN)
+    run.read((swap, 300), STATUS, 0, HIST_OVERRUN)
+    run.irq((swap, 300), 0)
+    run.forbid_irq((swap, 300), True)
 
     # while the swap waits for a drain that is still running, a stall empties the readout just before
     # each frame's swap decision
-    for frame in range(27, 31):
+    for frame in range(27, swap):
         run.frames[frame].gap_after_start = True
 
     # the drain's last beat is held alone in the output register across the next due swap
-    run.ready((32, 0), READY_HOLD_LAST)
-    run.forbid_irq((38, 0), False)
-    run.ready((40, 100), READY_HIGH)
-    run.read((41, 300), STATUS, HIST_OVERRUN, HIST_OVERRUN)
-    run.write((41, 300), STATUS, HIST_OVERRUN)
-    run.read((41, 300), STATUS, 0, HIST_OVERRUN)
-    run.forbid_irq((41, 300), True)
+    run.ready((swap + 1, 0), READY_HOLD_LAST)
+    run.forbid_irq((swap + 7, 0), False)
+    run.ready((swap + 9, 100), READY_HIGH)
+    swap += 10
+    run.read((swap, 300), STATUS, HIST_OVERRUN, HIST_OVERRUN)
+    run.write((swap, 300), STATUS, HIST_OVERRUN)
+    run.read((swap, 300), STATUS, 0, HIST_OVERRUN)
+    run.forbid_irq((swap, 300), True)
 
     # a swap that waits for many frames, with HIST_OVERRUN cleared back to back from the frame before it
-    plain_frames(run, 30, patterns, segment_start=False)
-    run.ready((50, 0), READY_LOW)
-    run.forbid_irq((56, 480), False)
-    run.clear_burst((56, 480), HIST_OVERRUN, 230)
-    run.ready((66, 256), READY_HIGH)
-    run.write((74, 0), STATUS, HIST_OVERRUN)
-    run.read((74, 0), STATUS, 0, HIST_OVERRUN)
-    run.irq((74, 0), 0)
-    run.forbid_irq((74, 0), True)
+    plain_frames(run, swap + 36 - len(run.frames), patterns, segment_start=False)
+    run.ready((swap + 9, 0), READY_LOW)
+    run.forbid_irq((swap + 15, 480), False)
+    run.clear_burst((swap + 15, 480), HIST_OVERRUN, 230)
+    run.ready((swap + 25, 256), READY_HIGH)
+    run.write((swap + 33, 0), STATUS, HIST_OVERRUN)
+    run.read((swap + 33, 0), STATUS, 0, HIST_OVERRUN)
+    run.irq((swap + 33, 0), 0)
+    run.forbid_irq((swap + 33, 0), True)
     end = len(run.frames)
     run.read((end, 0), STATUS, LOCKED, START_ERROR | CONFIG_ERROR | HIST_OVERRUN | LOCKED)
     return run
@@ -965,12 +988,13 @@ def readout_gaps():
     run.write((0, 0), IRQ_ENABLE, ERROR_EVENTS)
     run.forbid_irq((0, 0), True)
     run.sync((0, 0))
-    plain_frames(run, 3 * READOUT_WINDOW + 9, patterns)
+    plain_frames(run, 4 * READOUT_WINDOW - 1, patterns)
 
     # random readout throughout, held low for half a frame early, midway and late in each drain
     run.ready((0, 0), READY_RANDOM, READOUT_READY)
     for swap in range(READOUT_WINDOW, 3 * READOUT_WINDOW + 1, READOUT_WINDOW):
-        for offset, pair in ((0, 200), (3, 50), (6, 400)):
+        for steps in READOUT_LOWS:
+            offset, pair = divmod(steps, PAIRS)
             run.ready((swap + offset, pair), READY_LOW)
             run.ready((swap + offset + (pair + PAIRS // 2) // PAIRS, (pair + PAIRS // 2) % PAIRS), READY_RANDOM,
                       READOUT_READY)
@@ -1113,8 +1137,9 @@ def saturation_coverage(run):
     meter_fields = [(beat >> (16 * n)) & 0xFFFF for beat in trace[-3 * PAIRS:] for n in (2, 5)]
     assert METER_ONE_SCALE - 0x4000 in meter_fields and 0 in meter_fields, "no meter of 1 and of 0 in the last dumps"
     counters = [(beat >> (16 * n)) & 0xFFFF for beat in hist for n in range(4)]
-    top = [(beat >> 48) & 0xFFFF for index, beat in enumerate(hist) if index % 16 == 15]
-    bottom = [beat & 0xFFFF for index, beat in enumerate(hist) if index % 16 == 0]
+    column_beats = HIST_ROWS // 4
+    top = [(beat >> 48) & 0xFFFF for index, beat in enumerate(hist) if index % column_beats == column_beats - 1]
+    bottom = [beat & 0xFFFF for index, beat in enumerate(hist) if index % column_beats == 0]
     assert sum(top[:128]) == sum(counters[:4 * DRAIN_BEATS]), "first window does not clamp every hit to the top row"
     assert sum(bottom[128:256]) == sum(counters[4 * DRAIN_BEATS:8 * DRAIN_BEATS]), \
         "second window does not clamp every hit to the bottom row"
@@ -1254,6 +1279,16 @@ def write_window_plan(run):
         for name, value in settings.items():
             lines.append(f"{1 << 60 | number << 44 | names[name] << 32 | value:016x}")
     assert len(run.segments) == len(counts), "a template is not one segment"
+
+    # the testbench allows irq in the APB reset's locked templates from the frame before the one in which the drain
+    # of their first window ends, frame 5 + DRAIN_FRAMES, and expects DRAIN_DONE after the traffic
+    positions = run.step_positions()
+    for template in (2, 3):
+        first = run.window_templates[template]
+        end = first + WINDOW_CONFIGS[0]["hist_frames"] + DRAIN_FRAMES
+        drain = run.segments[template].drains[0]
+        assert positions[end - 1] < drain["early"] and drain["late"] < positions[first + WINDOW_APB_FRAMES], \
+            f"the first drain of template {template} does not end in its frame {end - first}"
     text = f"// generated by {COMMAND}\n" + "".join(line + "\n" for line in lines)
     (CASES / run.name / "plan.hex").write_text(text)
     return len(lines)
@@ -1274,8 +1309,28 @@ RUNS = {
 }
 
 
-def main(names):
-    for name in names or RUNS:
+def main():
+    global CASES, COMMAND
+    parser = argparse.ArgumentParser(description="Stimulus and expected beats of the testbench runs, from the model.")
+    parser.add_argument("runs", nargs="*", metavar="RUN", help="runs to write (default: all)")
+    parser.add_argument("--rows", type=int, choices=sorted(SHORTEST_WINDOW), help="HIST_ROWS of the design (default 64)")
+    parser.add_argument("--out", help="folder that takes a folder for each run (default tests/cases)")
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.runs if name not in RUNS]
+    if unknown:
+        parser.error(f"unknown runs {', '.join(unknown)}; the runs are {', '.join(RUNS)}")
+
+    # the header names the command as given, without the run names
+    options = []
+    if arguments.rows is not None:
+        use_rows(arguments.rows)
+        options += ["--rows", str(arguments.rows)]
+    if arguments.out is not None:
+        CASES = Path(arguments.out)
+        options += ["--out", arguments.out]
+    COMMAND = " ".join(["python3", os.path.relpath(os.path.abspath(sys.argv[0]))] + options)
+
+    for name in arguments.runs or RUNS:
         run = RUNS[name]()
         trace, hist, pairs = run.write_files()
         if name == "saturation":
@@ -1301,4 +1356,4 @@ def main(names):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    main()
