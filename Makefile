@@ -569,6 +569,15 @@ $(ROWS32)/design.json: $(ROWS32)/src.sha256
 	for patch in $(ROWS32_PATCHES); do echo "rows32: $$patch"; patch -p1 -s -d $(ROWS32_SRC) < $$patch || exit 1; done
 	sed 's#"\(rtl\|tb\|model\|tests\)/#"$(ROWS32_SRC)/\1/#' $(ROWS32_SRC)/design.json > $@
 
+# the derivative's bench cases, written by version 2's generator (the patched copy) at 32 rows into the
+# repository, where make rows32-src picks them up through the copy of version 2's sources
+.PHONY: rows32-cases
+
+ROWS32_CASES := tests/cases/rows32
+
+rows32-cases: $(ECO)/design.json
+	$(PYTHON) $(ECO_SRC)/tests/gen_cases.py --rows 32 --out $(ROWS32_CASES)
+
 # release 1.2, the speed grade of version 2: a timing ECO on the routed database of release 1.1, signed off at the
 # grade's clock through a design description of its own
 
