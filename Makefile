@@ -578,6 +578,12 @@ ROWS32_CASES := tests/cases/rows32
 rows32-cases: $(ECO)/design.json
 	$(PYTHON) $(ECO_SRC)/tests/gen_cases.py --rows 32 --out $(ROWS32_CASES)
 
+# the crossing runs on the derivative's RTL and bench, which reads the 32-row cases of its copy
+.PHONY: rows32-crossing-sim
+
+rows32-crossing-sim: $(ROWS32)/design.json
+	$(MAKE) --no-print-directory crossing-sim DESIGN_JSON=$(ROWS32_SRC)/design.json SIM_DIR=$(ROWS32)/sim
+
 # release 1.2, the speed grade of version 2: a timing ECO on the routed database of release 1.1, signed off at the
 # grade's clock through a design description of its own
 
