@@ -287,7 +287,9 @@ With the window's reference level and row shift:
    row   = HIST_ROWS - 1 - min(max(depth, 0) >> row_shift, HIST_ROWS - 1)
 
 Row ``HIST_ROWS - 1`` is at or above the reference level, and each row below it is
-``2^row_shift`` LSB of ``L`` lower. The mapping is latched at the start of each window.
+``2^row_shift`` LSB of ``L`` lower. Row 0 also takes every level below its own. With the same
+settings, row ``r`` at 32 rows takes the levels of row ``r + 32`` at 64 rows, and row 0 at 32 rows
+those of rows 0 to 32. The mapping is latched at the start of each window.
 
 Update
 ~~~~~~
@@ -301,8 +303,9 @@ its first use.
 Memory layout, at 64 rows: set ``s`` uses two SRAMs, ``lo`` for rows 0 to 31 and ``hi`` for rows
 32 to 63. Word ``2c + h`` of ``lo`` holds rows ``16h`` to ``16h + 15`` of column ``c``, and the same
 word of ``hi`` holds rows ``32 + 16h`` to ``47 + 16h``. The counter of the lowest row is in bits
-15:0. At 48 rows ``hi`` holds rows 32 to 47 in its even words only, and at 32 rows the ``hi`` SRAMs
-are not built.
+15:0. At 48 rows ``hi`` holds rows 32 to 47 in its even words only. At 32 rows the ``hi`` SRAMs are
+not built, so each set is its ``lo`` SRAM alone, in which word ``2c`` holds rows 0 to 15 and word
+``2c + 1`` rows 16 to 31 of column ``c``. The histogram then uses two SRAMs instead of four.
 
 The update is a four-step read-modify-write on each of the set's SRAMs: read ``2c``, read
 ``2c + 1``, write ``2c``, write ``2c + 1``, in the four steps after the column's merge. The read data
@@ -319,7 +322,8 @@ old set drains. A swap that comes due before the previous drain has finished wai
 frame, and raises a histogram overrun event in each frame that it waits. A frame that waits still
 counts into the old set with the old mapping, and the new window's length and mapping are latched
 at the frame where the swap takes place. Only readout backpressure can cause a wait, because the
-drain sends one beat a step and a window is at least 2,560 steps.
+drain sends one beat a step and the shortest window is one frame longer than a drain at that rate
+(2,560 steps against 2,048 beats at 64 rows, 1,536 against 1,024 at 32).
 
 The shortest window is 5 frames at 64 rows, 4 at 48 and 3 at 32. A commit of a shorter window, or of
 a trace interval of 0, is refused.
@@ -329,11 +333,12 @@ Drain
 
 The idle set drains in column order, four counters a 64-bit beat, starting after the old set's last
 column update. Beat ``b`` of a drain carries column ``b / (HIST_ROWS/4)`` and rows ``4q`` to
-``4q + 3``, where ``q = b mod (HIST_ROWS/4)``, with row ``4q`` in bits 15:0. A drain is 2,048 beats at
-64 rows, and ``hist_last`` marks its last beat. Each SRAM word is written to zero after its read, so
-the set is clear when the drain ends. The drain sends at most one beat a step, and a beat only when
-the skid buffer has room, so with ``hist_ready`` held high it ends at the same step whatever the
-input gaps.
+``4q + 3``, where ``q = b mod (HIST_ROWS/4)``, with row ``4q`` in bits 15:0. At 32 rows a column is
+therefore eight beats, which read words ``2c`` and ``2c + 1`` of the set's one SRAM. A drain is
+``32 * HIST_ROWS`` beats, 2,048 at 64 rows and 1,024 at 32, and ``hist_last`` marks its last beat.
+Each SRAM word is written to zero after its read, so the set is clear when the drain ends. The
+drain sends at most one beat a step, and a beat only when the skid buffer has room, so with
+``hist_ready`` held high it ends at the same step whatever the input gaps.
 
 Configuration
 -------------
