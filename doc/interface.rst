@@ -156,6 +156,10 @@ in a stall cycle, and each beat transfers exactly once with any mix of input gap
 backpressure. ``hist_valid`` is low during a core reset, and a drain cut by a reset or a resync
 is not resumed.
 
+A drain is ``32 * HIST_ROWS`` beats with ``hist_last`` on the last one, which is 2,048 beats at 64
+rows and 1,024 at 32 rows. The order of the beats and their fields are given in the specification,
+section Drain.
+
 Registers
 ---------
 
@@ -258,7 +262,7 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 15:0
      - RW
      - 8
-     - frames in a histogram window, at least 5 at 64 rows
+     - frames in a histogram window, at least 5 at 64 rows and 3 at 32 rows
    * - 0x018
      - ``AVG_SHIFT``
      - 4:0
@@ -312,7 +316,7 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 7:0
      - RO
      - ``HIST_ROWS``
-     - histogram rows built
+     - histogram rows built: 0x40, or 0x20 in the 32-row derivative (release 1.3)
 
 The configuration registers are ``TRACE_FRAMES`` to ``QP_METER``. Their values reach the engine only
 by a commit.
