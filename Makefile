@@ -605,6 +605,21 @@ rows32-ci-flow: $(ROWS32)/design.json
 rows32-fpcheck: $(ROWS32)/design.json
 	$(ROWS32_MAKE) fpcheck
 
+# the derivative's bench cases, written by version 2's generator (the patched copy) at 32 rows into the
+# repository, where make rows32-src picks them up through the copy of version 2's sources
+.PHONY: rows32-cases
+
+ROWS32_CASES := tests/cases/rows32
+
+rows32-cases: $(ECO)/design.json
+	$(PYTHON) $(ECO_SRC)/tests/gen_cases.py --rows 32 --out $(ROWS32_CASES)
+
+# the crossing runs on the derivative's RTL and bench, which reads the 32-row cases of its copy
+.PHONY: rows32-crossing-sim
+
+rows32-crossing-sim: $(ROWS32)/design.json
+	$(MAKE) --no-print-directory crossing-sim DESIGN_JSON=$(ROWS32_SRC)/design.json SIM_DIR=$(ROWS32)/sim
+
 # release 1.2, the speed grade of version 2: a timing ECO on the routed database of release 1.1, signed off at the
 # grade's clock through a design description of its own
 
