@@ -210,3 +210,103 @@ Version 1's ``irq`` output gave one more case, which release 1.1 fixes as an eng
        output driver check on the ECO's netlist (``make driver-check``), which allows only buffers
        and inverters between ``irq`` and its flip-flop, since a bench without delays cannot show a
        glitch
+
+The 32-row derivative (release 1.3) changes the floorplan, so its plan was reviewed the same way
+before its first layout run, by a reader who had no part in it and worked the cases through the
+shared scripts on the derivative's first netlist. Rows R20 to R24 are faults of the derivative's
+job found and fixed in its text before that, R25 to R28 the review's findings, and R29 a finding of
+release 1.2 that is fixed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The case generator holds 64 rows and version 1's ``ID``. Every run but ``commit_reset`` reads
+       ``ID`` and ``PARAMS`` in its first frame, so 32-row cases from it expect 0x53504501 and 64
+       and fail at once, and editing the lines that ``eco/cases.patch`` uses as context would stop
+       ``make eco-src``.
+     - serious
+     - The row count and output folder are arguments outside the patched lines, and the 32-row
+       cases are written by the generator as the patch leaves it.
+     - ``make rows32-cases`` (version 2 ``ID`` in every case), the plain generator run, which
+       rewrites the 64-row cases with equal sums, and ``make eco-src``
+   * - R21
+     - A run list without ``commit_reset``, ``start_error``, ``qp_decay`` and ``readout_gaps`` at 32
+       rows leaves 13 of the 52 crossing runs without stimulus and the plan's rows on resync,
+       gapped drains and quasi-peak decay untested, and ``commit_reset`` assumes 64-row drains.
+     - serious
+     - Every run of version 2's bench, the extra bench included, has 32-row cases, and the bench
+       patch gives 32-row drain timing.
+     - ``make rows32-function`` (twelve runs), ``commit_reset`` and ``hist_saturation``, ``make
+       rows32-crossing-sim`` (52 runs)
+   * - R22
+     - The specification fixed the outline so that a derivative could not move it, and the
+       floorplan stops on it. The derivative at 54% needs about 31,900 um2 of core against the fixed
+       43,530 um2.
+     - serious
+     - The fixed outline is the 64-row block's. The derivative's own is derived once from its first
+       synthesis and fixed in its flow configuration.
+     - floorplan check of the derivative (outline against ``flow/rows32.mk``), the ``die_area_um2``
+       goal of its sign-off configuration
+   * - R23
+     - The macro and floorplan scripts and the func constraints change for the derivative, which
+       rebuilds releases 1.0 to 1.2. Sign-off's record check allows 2% (18 ps at 904 ps), and the
+       frozen tables compare against rebuilt starts, so a changed release would pass.
+     - serious
+     - After every shared change the floorplan, placed and final DEF, final netlist and GDS of 1.0
+       to 1.2 must equal those of the release run apart from dates. Only the derivative is recorded.
+     - ``make compare-releases`` (runs R21 and the release run of 1.3)
+   * - R24
+     - The SRAM has one Liberty view, at TT, listed for every corner, so a session at SS reports
+       the 25 C SRAM leakage (773 uW for six) beside standard cells at 100 C.
+     - serious
+     - Standard-cell leakage is given at SS and TT. SRAM leakage is given once, from its TT view,
+       as an estimate, with no SS figure.
+     - ``make leakage``, integration notes, section Leakage
+   * - R25
+     - The make file read the layout's Vt flavours from the flow configuration's own text, and the
+       derivative's configuration takes them by inclusion, so in the derivative's make every timing,
+       check, equivalence and view step got the SRAM's library alone and stopped at
+       ``BUFx4_ASAP7_75t_R`` not found.
+     - serious
+     - A configuration that includes the 64-row block's takes its flavours unless it sets its own.
+     - ``make rows32-ci-flow`` and ``make rows32-equiv`` in CI
+   * - R26
+     - The corners beside the 169 um row are 25.6 um wide. With the band at 12,934 um2 and 6,513
+       um2 of cells at a density of 0.40, a quarter of the cells went into them, among them all 256
+       read registers of the histogram update, behind ``u_hist_set1_lo``'s pinless side. 1,001 of the
+       1,044 histogram SRAM nets then crossed that macro on M6, and its read-data nets averaged
+       85.4 um against 46.9 um in the 64-row block.
+     - minor
+     - Soft blockages over the corners keep global placement below the row, and the placement
+       density is 0.60 for the band's 50% average.
+     - placement of the derivative (run R22): cells in the corners, the histogram registers'
+       positions, global-route usage over the macros
+   * - R27
+     - The Clock tree section had ``clk_core`` enter at the middle of the south edge. The pin
+       script places it a third of the way from the west end (84.9 um of 259.4 um, 73.6 um of
+       224.6 um in the derivative).
+     - minor
+     - The section gives the pin's real position.
+     - pin order of the views (``make views``)
+   * - R28
+     - The derivative's floorplan stamp listed its own configuration but not the 64-row block's,
+       which it includes, so a change there rebuilt the 64-row block and left the derivative's
+       floorplan as it was.
+     - minor
+     - The floorplan stamp lists both.
+     - stamp inputs of ``make rows32`` (``build/rows32/flow/floorplan/inputs.sha256``)
+   * - R29
+     - The grade's func constraints were a copy of the release's with four lines changed, so a
+       later change to the release's constraints had to be repeated there by hand.
+     - minor
+     - The clk_core period is one variable, which the grade's file sets before it sources the
+       release's constraints. The grade's design description is refused unless the clock and its
+       three one-period bounds take it.
+     - ``make grade-cases`` (a bound left as a number is refused), ``make compare-releases``

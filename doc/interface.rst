@@ -495,8 +495,13 @@ Versions
      - Difference
    * - 2
      - 0x53504502
-     - 1.1
+     - 1.1, 1.2
      - as described on this page
+   * - 2, 32 rows
+     - 0x53504502
+     - 1.3
+     - ``HIST_ROWS`` = 32: ``PARAMS`` reads 0x20, ``HIST_FRAMES`` is at least 3, and a drain is 1,024
+       beats. Software tells it from the 64-row block by ``PARAMS``.
    * - 1
      - 0x53504501
      - 1.0
@@ -504,4 +509,4 @@ Versions
        ``pclk`` flip-flops. It follows a flag and its enable in the same ``pclk`` cycle and can
        glitch when one term rises as another falls.
 
-Everything else at the ports and registers is the same in both versions.
+Everything else at the ports and registers is the same in every version.

@@ -8,7 +8,8 @@ ASAP7 and closes at 1.10592 GHz (904 ps), the ADC's decimated complex rate. It c
 50,000 standard cells and six ``fakeram7_256x256`` SRAMs. The ports, registers and the outcome of
 every request that can meet another are given in the interface description (``interface.rst``).
 This description is of version 2 (release 1.1). Version 1 differs only in the ``irq`` cycle and the
-``ID`` value (section Engineering changes).
+``ID`` value (section Engineering changes). Release 1.3 is a derivative of version 2 with 32 histogram
+rows and four SRAMs, on an outline of its own (section Floorplan).
 
 Data flow
 ---------
@@ -580,22 +581,32 @@ take the west half of the logic band, so their channel mouth lies above the lane
 histogram sets share the merge, the adders and the drain, so their pair sits above the merge and
 update logic, and the drain and readout registers take the south-east corner beside the readout
 pins. The trace registers stay at the middle of the south edge, between the two pairs' logic. The
-logic band below the row is 60.7 um high, and the two corners beside the row add 25.6 x 84 um
-each. The APB registers and crossings sit at the north side of the band near the middle, under the
-gap between the pairs.
+APB registers and crossings sit at the north side of the band near the middle, under the gap
+between the pairs.
+
+The two corners beside the row, 25.6 x 84 um each, lie behind the outer macros' pinless sides.
+Logic placed there reaches its SRAM pins only around a macro, and over the macro only M6 runs
+east to west, so the corners carry soft blockages like the channels and are left to repair
+buffers. The logic band below the row is 220.3 x 58.7 um between the macros' halos and the core
+edge, 12,934 um2, and the 6,513 um2 of cells at global placement fill it to 50% on average against
+33% in the 64-row block. The placement density is therefore 0.60 in place of 0.40, the same
+headroom of 1.2 over the average.
 
 The pins keep the 64-row block's edges, groups and order, so the derivative is pin-compatible in
 order with release 1.1, though not in position. The 246 south pins and the gaps between their
 groups share 220.3 um of edge, a pitch of about 0.85 um, 17 M5 tracks. The north pins take the
 middle half of the north edge, about 0.8 um apart, and reach the APB registers on M7 over the SRAMs.
 The power grid, the clock tree and the scan chains are built by the same scripts and settings as
-for the 64-row block. Only the outline and the list of SRAM pairs differ, and both are settings of
-the derivative's flow configuration (``flow/rows32.mk``).
+for the 64-row block. The outline, the list of SRAM pairs, the corner blockages and the placement
+density differ, and are settings of the derivative's flow configuration (``flow/rows32.mk``), which
+takes every other setting from the 64-row block's.
 
 Clock tree
 ----------
 
-``clk_core`` enters at the middle of the south edge. The SRAM clock pins hang on the register tree
+``clk_core`` enters on the south edge between the FFT stream and the trace stream, a third of
+the way from the west end (84.9 um of 259.4 um in the 64-row block, 73.6 um of 224.6 um in the
+32-row derivative). The SRAM clock pins hang on the register tree
 rather than on a tree of their own, so that the SRAMs and the registers around them are clocked
 together and hold into the SRAMs needs few buffers. Clock wires are estimated on M5, where they are
 routed. Each region's clock gate sits near its registers and is balanced with the ungated branches.
