@@ -41,7 +41,8 @@ SIGNOFF_CONFIG := signoff/tignish_spe$(if $(ECO_STAGE),_eco).toml
 endif
 
 SYNTH_VT := RVT LVT
-LAYOUT_VT := $(shell sed -n "s/^export ASAP7_USE_VT = //p" $(FLOW_CONFIG))
+# a flow configuration that includes the 64-row block's takes its flavours unless it sets its own
+LAYOUT_VT := $(shell sed -n "s/^export ASAP7_USE_VT = //p" $(FLOW_CONFIG) flow/config.mk | head -n 1)
 
 # cells that neither synthesis nor repair may use: the platform's own list, then every flop but
 # the one with a scan twin, and latches
@@ -128,7 +129,7 @@ else ifeq ($(ECO_STAGE),)
 floorplan: $(FLOORPLAN_DEF)
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl \
+	$(call stamp,$@,$(SYNTH_NETLIST) $(FUNC_SDC) $(sort $(FLOW_CONFIG) flow/config.mk) flow/floorplan.tcl flow/scan_swap.tcl \
 	  flow/pin_place.tcl flow/macro_place.tcl flow/pdn.tcl,$(value run_orfs) $(DONT_USE) $(THREADS))
 
 $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha256
@@ -317,9 +318,9 @@ ICG_WHEN := when : "(ENA) + (!ENA \* SE)";
 readback_liberty = $(foreach lib,$(call asap7_liberty,$(1),$(LAYOUT_VT)),$(if $(findstring _SEQ_,$(lib)),$(abspath \
   $(VIEWS))/work/liberty/$(notdir $(lib)),$(lib))) $(SRAM_LIBERTY)
 
-# views of the three releases: 1.0's in build/flow/views, the ECO's in build/eco/flow/views and the grade's in
-# build/grade/flow/views
-views: $(VIEWS)/README $(if $(ECO_STAGE)$(GRADE_STAGE),,eco-views grade-views)
+# views of the four releases: 1.0's in build/flow/views, the ECO's in build/eco/flow/views, the grade's in
+# build/grade/flow/views and the derivative's in build/rows32/flow/views
+views: $(VIEWS)/README $(if $(ECO_STAGE)$(GRADE_STAGE)$(ROWS32_STAGE),,eco-views grade-views rows32-views)
 
 eco-views: eco
 	$(ECO_MAKE) views
@@ -389,11 +390,13 @@ SIGNOFF_OPTIONS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 signoff-run: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)
 
-# release 1.0, the 1.1 ECO on its database and the 1.2 grade on the ECO's: each stage counts as a step, and its
-# sign-off steps count as failed if the stage fails
+# release 1.0, the 1.1 ECO on its database, the 1.2 grade on the ECO's and the 1.3 derivative from its own
+# synthesis: each stage counts as a step, and its sign-off steps count as failed if the stage fails
 SIGNOFF_STEPS := signoff-run $(OWN_CHECKS)
 ECO_SIGNOFF_STEPS := $(SIGNOFF_STEPS) driver-check
 GRADE_SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS)
+# the derivative is a layout of its own, so its placed design also meets the whole floorplan check
+ROWS32_SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS) fpcheck
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -420,7 +423,18 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	else \
 	  echo "=== 1.2 grade FAILED"; failed=$$((failed + 1 + $(words $(GRADE_SIGNOFF_STEPS)))); \
 	fi; \
-	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS) eco $(ECO_SIGNOFF_STEPS) grade $(GRADE_SIGNOFF_STEPS)) steps failed"; \
+	echo "=== 1.3 rows32"; \
+	if $(MAKE) --no-print-directory rows32; then \
+	  echo "=== 1.3 rows32 passed"; \
+	  for step in $(ROWS32_SIGNOFF_STEPS); do \
+	    echo "=== 1.3 $$step"; \
+	    if $(ROWS32_MAKE) $$step; then echo "=== 1.3 $$step passed"; else echo "=== 1.3 $$step FAILED"; failed=$$((failed + 1)); fi; \
+	  done; \
+	else \
+	  echo "=== 1.3 rows32 FAILED"; failed=$$((failed + 1 + $(words $(ROWS32_SIGNOFF_STEPS)))); \
+	fi; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS) eco $(ECO_SIGNOFF_STEPS) grade $(GRADE_SIGNOFF_STEPS) rows32 \
+	  $(ROWS32_SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0
 
 # continuous integration, the test command of the README
@@ -595,12 +609,18 @@ rows32-views: rows32
 
 # for CI: the derivative's design description and bench, and its flow through placement with the flow's and
 # the floorplan's checks
-.PHONY: rows32-function rows32-ci-flow rows32-fpcheck
+.PHONY: rows32-function rows32-ci-flow rows32-equiv rows32-early rows32-fpcheck
 rows32-function: $(ROWS32)/design.json
 	signoff run signoff/tignish_spe_rows32.toml --only lock,design,bench --out build/signoff/rows32_function -j 4
 
 rows32-ci-flow: $(ROWS32)/design.json
 	$(ROWS32_MAKE) ci-flow
+
+rows32-equiv: $(ROWS32)/design.json
+	$(ROWS32_MAKE) equiv
+
+rows32-early: $(ROWS32)/design.json
+	$(ROWS32_MAKE) early
 
 rows32-fpcheck: $(ROWS32)/design.json
 	$(ROWS32_MAKE) fpcheck

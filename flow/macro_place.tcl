@@ -71,3 +71,17 @@ foreach pair $channels {
   set blockage [odb::dbBlockage_create $block {*}[micron_box [list $channel_lx [expr {$y - $mouth}] $channel_ux $core_uy]]]
   $blockage setSoft
 }
+
+# on an outline wider than the row, the corners beside it lie behind the outer macros' pinless sides, so
+# logic placed there reaches its SRAM pins only around a macro; a soft blockage keeps global placement out
+if {[info exists ::env(SRAM_CORNERS_BLOCKED)] && $::env(SRAM_CORNERS_BLOCKED)} {
+  set row_lx [expr {$x - $row_width}]
+  set row_ux $x
+  foreach corner [list [list $core_lx $row_lx] [list $row_ux $core_ux]] {
+    lassign $corner corner_lx corner_ux
+    if {$corner_ux - $corner_lx < $grid} continue
+    set blockage [odb::dbBlockage_create $block {*}[micron_box [list $corner_lx $y $corner_ux $core_uy]]]
+    $blockage setSoft
+    puts "macro_place: corner [format %.3f $corner_lx] to [format %.3f $corner_ux] blocked"
+  }
+}

@@ -20,6 +20,11 @@ steps=(
   "reset-sim"
   "scan-sim"
   "crossing-sim"
+  "rows32-function"
+  "rows32-ci-flow"
+  "rows32-equiv"
+  "rows32-early"
+  "rows32-fpcheck"
 )
 
 passed=0
