@@ -49,7 +49,7 @@ run_flow_checks = STAGE_ODB=$(abspath $(RESULTS))/3_3_place_gp.odb REPORT_DIR=$(
   test $$status -eq 0 || { tail -20 $(BUILD)/gplace/checks.log; echo "ci-flow: flow checks failed"; exit 1; }
 
 # picture of the placed design, drawn by KLayout from the DEF
-run_image = LEFS='$(ASAP7_LEFS)' DEF=$(abspath $(PLACE_DEF)) IMAGE=$(abspath doc/images/placed.png) \
+run_image = LEFS='$(ASAP7_LEFS)' DEF=$(abspath $(PLACE_DEF)) IMAGE=$(abspath $(PLACED_IMAGE)) \
   $(PYTHON_EXE) flow/placed_image.py > $(BUILD)/place/image.log 2>&1 || { tail -20 $(BUILD)/place/image.log; exit 1; }
 
 # equivalence of the last netlist of ci-flow with the RTL; eqcheck refuses paths through links and inputs in its
