@@ -482,9 +482,11 @@ early: $(GPLACE_DEF)
 fpcheck: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG)
 
-image: doc/images/placed.png
+PLACED_IMAGE := doc/images/$(if $(ROWS32_STAGE),rows32_placed,placed).png
 
-doc/images/placed.png: $(PLACE_DEF) flow/placed_image.py
+image: $(PLACED_IMAGE)
+
+$(PLACED_IMAGE): $(PLACE_DEF) flow/placed_image.py
 	$(run_image)
 
 clean:
