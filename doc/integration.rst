@@ -221,7 +221,45 @@ The sign-off command adds the specification's 4 mW for each SRAM to what the SRA
 gives, so the SRAM rows and the total are estimates, resting on a typical-only SRAM view and an
 assumed figure. The standard cells leak 0.025 mW at TT: 0.020 mW in the LVT cells (32.0% of the
 cells) and 0.005 mW in the RVT cells (68.0%), with no SLVT cell, against the specification's limit
-of 25% SLVT. Leakage at the slow corner is several times that at TT and was not computed.
+of 25% SLVT. Leakage at the slow corner is given below.
+
+Leakage
+~~~~~~~
+
+The fanless chassis runs hot, so leakage is given at the slow corner (SS, 0.63 V, 100 C) as well as
+at TT. ``make leakage`` times each release's final netlist and parasitics in the static timer, one
+session for each corner, with the timer's default activity, and takes the leakage of the standard
+cells from its power report. The SRAM has one Liberty view, at TT, which the flow lists for every
+corner. Its leakage is therefore given once, from that view, and is an estimate. No SS figure exists
+for it, and the SS session's SRAM figure (the TT value again) is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Standard cells at SS (uW)
+     - Standard cells at TT (uW)
+     - SRAMs at TT, estimate (uW)
+   * - 1.0
+     - 215.57
+     - 20.31
+     - 773.4 (six)
+   * - 1.1
+     - 215.62
+     - 20.31
+     - 773.4 (six)
+   * - 1.2
+     - 283.20
+     - 30.91
+     - 773.4 (six)
+   * - 1.3
+     - 210.28
+     - 20.12
+     - 515.6 (four)
+
+Standard-cell leakage at SS is 10.6 times that at TT in releases 1.0 and 1.1, 9.2 times in 1.2 and
+10.5 times in 1.3. The figures come from
+``make leakage`` on the builds of runs R21 (1.0 to 1.2, equal to the release builds) and R22 (1.3).
 
 Test
 ----
@@ -379,9 +417,9 @@ Clock and constraints
    * - ``shift``
      - ``constraints/tignish_spe.shift.sdc``, as for release 1.1
 
-The grade's ``func`` file equals the ``func`` constraints of release 1.1 but for the ``clk_core``
-period and three bounds of one ``clk_core`` period, which follow it to 813.8 ps: the two reset inputs
-and the crossings in each direction.
+The grade's ``func`` file sets the ``clk_core`` period to 813.8 ps and then reads the ``func``
+constraints of release 1.1, which take the period from it. Three bounds of one ``clk_core`` period
+follow it to 813.8 ps: the two reset inputs and the crossings in each direction.
 
 The port budgets keep their values in picoseconds, as the Port timing table gives them, so the share
 of each ``clk_core`` port path inside the block shrinks by 90.2 ps:
@@ -477,8 +515,8 @@ grade-analysis`` for 1.1, ``make grade-analysis-final`` for 1.2). They therefore
      - 30.91
 
 The SLVT cells are 1.7% of the cells, against the specification's limit of 25%, which stands for the
-chassis' leakage budget, and carry 30.9% of the standard-cell leakage. Leakage at the slow corner was
-not computed.
+chassis' leakage budget, and carry 30.9% of the standard-cell leakage. At SS the grade's standard
+cells leak 283.20 uW against 215.62 uW for release 1.1 (section Leakage).
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
@@ -536,3 +574,98 @@ read-back port slacks are:
      - 785.4
      - 1263.2
      - 1263.2
+
+32-row derivative 1.3
+---------------------
+
+Release 1.3 is version 2 of the block with 32 histogram rows in place of 64, for a smaller die. It
+has four SRAMs, one for each histogram set, and its own outline. Ports, port timing, clocks,
+resets, interrupt, registers and modes are those of release 1.1, and the pins lie on the same edges
+in the same order. Sign-off's frozen check compares the derivative's ports and pin order with
+release 1.1's final layout and finds no change, so a chip can take either block at the same place in
+its acquisition spine. Pin positions, the outline and the views differ.
+
+Software tells the derivative from the 64-row block by ``PARAMS``, which reads 0x20 (32). ``ID`` reads
+0x53504502, as in version 2. A histogram window must be at least 3 frames (``HIST_FRAMES`` of 3 or
+more), and a drain is 1,024 beats of four counters, 32 rows of 128 columns. The readout receiver
+must take the 1,024 beats within each window to avoid ``HIST_OVERRUN``. Throughput is one frame per
+512 cycles, as for the 64-row block.
+
+Footprint and pins
+~~~~~~~~~~~~~~~~~~
+
+The block is 224.586 x 149.040 um (33,472 um2), with a core of 220.266 x 144.720 um inside a 2.16 um
+margin. The four SRAMs stand in one row along the north edge in two facing pairs, the state banks
+west and the histogram sets east, and the corners beside the row hold only fill. The supply pins
+are the M8 and M9 straps, as for the 64-row block. The groups below were taken from the final DEF of
+run R22 by ``scripts/pin_order.py``, which writes the pin order file of the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Ports
+     - Edge
+     - Span (um)
+     - Pitch (um)
+     - Layer
+   * - FFT stream (``fft_*``)
+     - 79
+     - south
+     - 2.988 to 69.324
+     - 0.850 (0.816 to 0.864)
+     - M5
+   * - ``clk_core``, ``rst_core_n``
+     - 2
+     - south
+     - 73.596 to 74.460
+     - 0.864
+     - M5
+   * - trace stream (``trace_*``)
+     - 98
+     - south
+     - 78.684 to 161.196
+     - 0.851 (0.816 to 0.864)
+     - M5
+   * - histogram readout (``hist_*``)
+     - 67
+     - south
+     - 165.468 to 221.580
+     - 0.850 (0.816 to 0.864)
+     - M5
+   * - ``pclk``, ``presetn``
+     - 2
+     - north
+     - 58.000 to 58.832
+     - 0.832
+     - M7
+   * - APB
+     - 88
+     - north
+     - 62.864 to 132.816
+     - 0.804 (0.768 to 0.832)
+     - M7
+   * - ``irq``
+     - 1
+     - north
+     - 136.784
+     - 
+     - M7
+   * - scan (``scan_*``)
+     - 33
+     - north
+     - 140.816 to 166.544
+     - 0.804 (0.768 to 0.832)
+     - M7
+
+The scan chains keep their ports and clocks. Chains 0 to 14 hold 461 or 462 ``clk_core``
+flip-flops and chain 15 the 179 ``pclk`` flip-flops.
+
+Power
+~~~~~
+
+With the sustained workload at 904 ps and the typical corner, sign-off gives 50.83 mW, of which 28.79
+mW are the four SRAMs with the specification's 4 mW each added, against 67.26 mW for release 1.1. The
+clock tree takes 4.62 mW. The static IR drop is 0.99% (6.9 mV) on the worst rail, fed over all M9 pins
+as for the 64-row block. The SRAM figures are estimates, as for the 64-row block. Leakage at SS and TT
+is given in section Leakage.

@@ -241,6 +241,38 @@ this table give the paths, the cause and the fix.
      - 0
      - 7,511; 1.7% SLVT
      - ``r20_release_1_2.rst``
+   * - R21
+     - 09c5093, e5377c8
+     - derivative: first synthesis and outline; 1.0 to 1.2 rebuilt by the changed shared scripts and
+       compared with R20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,521 (40,308 cells); 6,039 with scan twins
+     - ``r21_rows32_synthesis.rst``
+   * - R22
+     - cb24610
+     - derivative: floorplan to GDS and sign-off, every check but the record passes
+     - +30.0
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 6,632; die 33,472 um2
+     - ``r22_rows32_layout.rst``
+   * - R23
+     - cb24610
+     - derivative: record run, SIGNOFF PASS, figures written to ``signoff.csv``; views; leakage of
+       every release
+     - +30.0
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 6,632; die 33,472 um2
+     - ``r23_rows32_record.rst``
 
 Releases
 --------

@@ -41,3 +41,17 @@ tignish_spe_grade,setup_slack_ns,0.005046
 tignish_spe_grade,synth_cells,44901
 tignish_spe_grade,timed_endpoints,35404
 tignish_spe_grade,wire_length_um,510334
+tignish_spe_rows32,bench_cycles_per_frame,512
+tignish_spe_rows32,cell_area_um2,6632.05
+tignish_spe_rows32,core_area_um2,31876.9
+tignish_spe_rows32,die_area_um2,33472.3
+tignish_spe_rows32,excepted_endpoints,640
+tignish_spe_rows32,exceptions,15
+tignish_spe_rows32,hold_slack_ns,0.00925
+tignish_spe_rows32,max_delays_ns,10.904
+tignish_spe_rows32,period_ns,0.904
+tignish_spe_rows32,power_mw,50.8287
+tignish_spe_rows32,setup_slack_ns,0.030019
+tignish_spe_rows32,synth_cells,40308
+tignish_spe_rows32,timed_endpoints,30944
+tignish_spe_rows32,wire_length_um,330908
