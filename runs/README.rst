@@ -243,8 +243,8 @@ this table give the paths, the cause and the fix.
      - ``r20_release_1_2.rst``
    * - R21
      - 09c5093, e5377c8
-     - derivative: first synthesis and outline; 1.0 to 1.2 rebuilt by the changed shared scripts and
-       compared with R20
+     - derivative: first synthesis and outline, the review's trial placement of the plan; 1.0 to 1.2
+       rebuilt by the changed shared scripts and compared with R20
      - 
      - 
      - 

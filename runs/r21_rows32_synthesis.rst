@@ -1,5 +1,5 @@
-R21 Derivative: first synthesis, outline and shared scripts
-============================================================
+R21 Derivative: first synthesis, outline, shared scripts and review
+===================================================================
 
 The 32-row derivative is version 2 with the top's ``HIST_ROWS`` default at 32 (``rows32/rtl.patch``
 on the copy of version 2's sources). Its first synthesis ran as the 64-row block's does, at SS with
@@ -112,3 +112,41 @@ compare-releases`` compared them with the build of the release run R20:
 The synthesized netlist, the global placement, clock tree and route DEFs and the parasitics were
 equal byte for byte too. Only the GDS differs in its date records. The comparison fails on different
 layouts (1.0's final netlist and GDS against 1.1's differ at line 9,595 and record 10,138).
+
+Review of the floorplan plan
+----------------------------
+
+The plan (specification, section Floorplan) was then given with the requirements to a reader who had
+no part in it. The reader recomputed the outline and ran the shared scripts unchanged on the
+derivative's first netlist in a scratch folder, with OpenROAD in place of the router's own program,
+through floorplan, pins, macros, taps, grid, global placement with scan stitching and a trial
+global route, and the 64-row block the same way for comparison. Repair after placement was stopped
+at about -250 ps in both designs, since OpenROAD's repair stalled there, and no later stage ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the trial
+     - 64 rows
+     - 32 rows, corners open, density 0.40
+   * - cell area in the corners beside the SRAM row
+     - 0.1%
+     - 23.4%
+   * - histogram SRAM nets ending on a macro's pinless side
+     - 0 to 27 per macro
+     - 515
+   * - M6 demand at the trial global route
+     - 56,852
+     - 100,848, 0 overflow after 7 extra iterations
+   * - histogram read-data nets, mean and longest
+     - 46.9 um, 101.5 um
+     - 85.4 um, 171 um
+
+The outline arithmetic, the SRAM row on the M4 pitch, the pin pitch (17 to 18 M5 tracks), the grid
+over four SRAMs and the histogram write path were found sound. The four findings, with their fixes,
+are rows R25 to R28 of the design review: the make file lost the Vt flavours of an included
+configuration, the open corners drew the histogram update's registers behind ``u_hist_set1_lo``, the
+specification misplaced the ``clk_core`` pin, and the derivative's floorplan stamp missed the included
+settings. After the fixes, 1.0 to 1.2 were rebuilt and compared with R20 again, with 0 of 11 files
+different.
+
