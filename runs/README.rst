@@ -273,6 +273,18 @@ this table give the paths, the cause and the fix.
      - 0
      - 6,632; die 33,472 um2
      - ``r23_rows32_record.rst``
+   * - R24
+     - 72e2b29
+     - release 1.3: ``make signoff RELEASE=1`` from a clean checkout, 1.0, the ECO, the grade and the
+       derivative, SIGNOFF PASS for all four, 0 of 35 steps failed; views of all four; 1.0 to 1.2 equal
+       to R20
+     - +30.0 (derivative)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 6,632; die 33,472 um2
+     - ``r24_release_1_3.rst``
 
 Releases
 --------
@@ -292,3 +304,6 @@ Releases
    * - 1.2
      - 77fba66
      - ``r20_release_1_2.rst``
+   * - 1.3
+     - 72e2b29
+     - ``r24_release_1_3.rst``
