@@ -9,7 +9,8 @@ ASAP7 and closes at 1.10592 GHz (904 ps), the ADC's decimated complex rate. It c
 every request that can meet another are given in the interface description (``interface.rst``).
 This description is of version 2 (release 1.1). Version 1 differs only in the ``irq`` cycle and the
 ``ID`` value (section Engineering changes). Release 1.3 is a derivative of version 2 with 32 histogram
-rows and four SRAMs, on an outline of its own (section Floorplan).
+rows and four SRAMs, on an outline of its own (section Floorplan). Release 1.4 is version 2 laid out
+again on the 64-row outline with spare cells for metal-only fixes (section Spare cells).
 
 Data flow
 ---------
@@ -620,7 +621,8 @@ are swapped for SDFH scan flip-flops after the floorplan and stitched by locatio
 global placement. SDFH has only an inverted output, so chains invert. Clock gates are ICGs with
 their test enable on ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low, and the
 flow rewires them. In the ``func`` mode ``scan_en`` is held at 0, and in the ``shift`` mode at 1 with
-both resets inactive.
+both resets inactive. In release 1.4 the spare flip-flops are stitched into the chains of their clock
+with the functional registers (section Spare cells).
 
 RTL freeze
 ----------
@@ -658,3 +660,187 @@ The outline, the macros and the pins therefore stay as in release 1.0. The chang
 sign-off configuration (``signoff/tignish_spe_eco.toml``). It reads the patched copy, includes the
 same limits, modes, crossings and allowances as release 1.0, and holds the layout to the 1.0
 database with a frozen table.
+
+Spare cells
+-----------
+
+Release 1.4, the base, is version 2 laid out afresh from its own synthesis on the 64-row outline, with
+the pins, pin order and power grid of release 1.1. It carries spare cells, so that a fix found after its
+base layers are made can be a change of metal and vias alone. Releases 1.0 to 1.3 hold no spares.
+
+Sizing
+~~~~~~
+
+The spares are sized from the changes that a metal-only fix has to absorb. Each change below fits in one
+group of spares, and a group sits within reach of every logic cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spares it takes
+   * - changed decode or enable of a few gates
+     - two to four of NAND2, NOR2, AND2, OR2 and INV
+   * - new status flip-flop with set and clear
+     - the flip-flop, one AOI22 or OAI22 for hold, set and clear, one NOR2 or AND2 for the reset term
+   * - inverted polarity
+     - one INV
+   * - changed constant
+     - the TIEHI output for a 1, the group's tie net for a 0
+   * - compare or parity bit
+     - one XOR2
+   * - long net or heavy load
+     - the BUF as a repeater
+
+A group holds the following cells, all RVT at the drive that synthesis uses most for such logic. Their
+sizes are the LEF outlines, and their leakage is the Liberty's state-independent value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Tied inputs
+     - Area (um2)
+     - Leakage SS / TT (nW)
+   * - ``INVx2``
+     - 2
+     - 2
+     - 0.117
+     - 2.82 / 0.20
+   * - ``BUFx4``
+     - 1
+     - 1
+     - 0.102
+     - 3.30 / 0.24
+   * - ``NAND2x1``
+     - 2
+     - 4
+     - 0.175
+     - 2.04 / 0.18
+   * - ``NOR2x1``
+     - 2
+     - 4
+     - 0.175
+     - 2.70 / 0.16
+   * - ``AND2x2``
+     - 1
+     - 2
+     - 0.087
+     - 2.26 / 0.15
+   * - ``OR2x2``
+     - 1
+     - 2
+     - 0.087
+     - 1.87 / 0.15
+   * - ``AOI22x1``
+     - 1
+     - 4
+     - 0.146
+     - 2.31 / 0.18
+   * - ``OAI22x1``
+     - 1
+     - 4
+     - 0.146
+     - 2.41 / 0.18
+   * - ``XOR2x1``
+     - 1
+     - 2
+     - 0.175
+     - 3.09 / 0.23
+   * - ``SDFHx1``
+     - 1
+     - 1 (D)
+     - 0.365
+     - 3.71 / 0.27
+   * - ``TIELOx1``
+     - 1
+     - none
+     - 0.044
+     - 0.00 / 0.00
+   * - ``TIEHIx1``
+     - 1
+     - none
+     - 0.044
+     - 0.00 / 0.00
+   * - group
+     - 15
+     - 26
+     - 1.662
+     - 26.5 / 1.95
+
+The groups stand on a grid of 16 columns and 5 rows over the logic band, 80 groups and 1,200 cells.
+Release 1.1 has 53,296 placed cells and 7,511 um2 of cell area, so the spares add about 2.3% of the
+cells and 133.0 um2 (1.8%) of area. They take 0.31 points of the 43,530 um2 core, so utilisation at
+the floorplan stays within the 54% target with its one-point allowance, and 1.1's final 56.1% would
+become about 56.4%. Their leakage is 2.12 uW at SS and 0.16 uW at TT, against 215.6 and 20.3 uW
+for release 1.1's standard cells. The 80 spare flip-flops are clocked every cycle, which adds their
+clock pins and a few leaf buffers to the tree's power. The area, utilisation and leakage are measured
+again on the placed and final databases.
+
+Placement
+~~~~~~~~~
+
+The logic band is the core below the SRAM row and its halo, 255.10 x 84.64 um (x from 2.16 to
+257.26 um, y from 2.16 to 86.80 um), so each tile is 15.94 x 16.93 um. Logic fills the whole band at the
+0.40 placement density, so every tile gets one group. The groups are placed after global placement and
+before scan stitching. A group's place is the centre of its tile, moved toward the centroid of the
+tile's placed cells by at most a quarter of the tile in each direction, so that the group follows the
+logic without leaving the middle half of its tile. The group's cells stand side by side in one row,
+6.16 um long, and detailed placement then makes them legal with the rest. The SRAM row, its halos
+and the channels lie north of the band, so no group comes near them.
+
+A logic cell is then at most three quarters of a tile's width and height from its tile's group, and
+half a group's length more from the farthest cell of a kind, which bounds the distance from any cell
+in the band to the nearest spare of each kind at 0.75 x (15.94 + 16.93) + 3.08 = 27.7 um of
+Manhattan wire, checked as 28 um. At SS that wire (M2 and M3, 32 ohm/um and 0.173 fF/um) adds
+0.9 kohm and 4.9 fF, 2.2 ps of wire delay, and the load slows the driver: a ``NAND2x1`` goes from
+24 to 57 ps and a ``BUFx4`` from 43 to 49 ps at a 30 ps input slew. A spare in a path therefore
+costs its own delay and about 35 ps for each far connection. Fixes in the ``pclk`` domain and in
+``clk_core`` paths with 100 ps or more of slack fit; a fix on a critical ``clk_core`` path needs a
+new base.
+
+Unused state and use
+~~~~~~~~~~~~~~~~~~~~
+
+Every input of a group's gates and the flip-flop's D are tied to one net, driven by the group's
+``TIELOx1`` (26 pins, about 26 fF against the cell's 46 fF limit). The gates' outputs and the
+``TIEHI`` output are left open. The gates, the tie cells and the tie net are dont_touch from their
+insertion, so repair neither resizes, buffers nor removes them. A gate is taken into use by metal
+alone: the input's branch of the tie net is cut at the pin, and the pin and the open output are
+routed to their new nets.
+
+The flip-flop is the scan twin that every functional register uses, ``SDFHx1``. It is a register
+like the others from the start: its clock pin is joined to the ungated root of the clock that most
+registers of its tile use, so the tree builder gives it a leaf, its ``SE`` is on the ``scan_en``
+tree, and it is stitched into a chain by location with the rest. The tree builder stops on a
+dont_touch sink, so the flip-flop is left free until the tree is built and held as dont_touch from
+then on. In ``func`` it loads 0 every cycle. A fix cuts D from the tie net and routes it to the new
+logic, which includes the reset term, since the scan flip-flops have no asynchronous reset and every
+register takes its reset through D. The flip-flop can also move to the leaf of the register that it
+serves, and it stays on its chain, so shift and the chain order do not change when it is used.
+
+What the spares change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops lengthen the chains they are stitched into, about five to six registers each,
+and add 80 sinks to the clock trees. The base's cell, register and chain counts, its utilisation and
+its area are reported with the spares and, where the plan gives a figure, without them. The project's
+floorplan and cell checks count the spares by kind, tile and name (``spare_<column>_<row>_<cell>_<n>``),
+check their distance to the logic and that they are unused, and fail on a spare that the plan does not
+allow. The scan check counts the spare flip-flops on the chains and the clock check their clock pins
+on the tree.
+
+The insertion is a setting of the shared flow (``SPARE_GRID``, ``SPARE_GROUP`` and ``SPARE_REACH_UM`` in
+``flow/base.mk``) and is off for releases 1.0 to 1.3, whose layouts do not change.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A metal-only fix is a scripted stage on the base's routed database. It reads a change list that
+connects spare pins to nets, named by a net or by another cell's pin, or to new nets, and cuts them
+from the tie net. No cell is added, removed, moved or resized, and fill stays. The touched nets lose
+their wires, global routing updates their guides incrementally and the router routes them, and the
+final steps write the database, netlist, parasitics and GDS. Its sign-off holds the base layers
+(every cell and its place, fill included), ports, pins, pin order and outline to the base's final
+database, and checks equivalence with the base's synthesis.
