@@ -99,7 +99,7 @@ run_gds_pins = $(PYTHON_EXE) flow/gds_pins.py --gds $(abspath $(RESULTS))/6_fina
 run_clock_check = failed=0; for corner in SS FF; do \
   CORNER=$$corner LIBERTY="$(call asap7_liberty,$${corner},$(LAYOUT_VT)) $(SRAM_LIBERTY)" \
   STAGE_ODB=$(abspath $(RESULTS))/6_final.odb SPEF=$(abspath $(BUILD))/final/$(TOP).spef SDC=$(FUNC_SDC) \
-  RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl SKIP_PORTS='$(SKIP_PORTS)' $(CLOCK_LIMITS) \
+  RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl SPARE_FLOPS=$(SPARE_FLOPS) SKIP_PORTS='$(SKIP_PORTS)' $(CLOCK_LIMITS) \
   $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/check_clocks.tcl > $(BUILD)/final/clocks_$$corner.log 2>&1 \
   || { failed=1; tail -3 $(BUILD)/final/clocks_$$corner.log; }; grep '^check_clocks' $(BUILD)/final/clocks_$$corner.log; \
   done; test $$failed -eq 0
@@ -137,3 +137,10 @@ run_grade = GRADE_START_ODB=5_grade_start.odb GRADE_START_SPEF=$(abspath $(GRADE
   GRADE_SLVT_MAX_PCT=$(SLVT_MAX_PCT) $(run_orfs) run RUN_SCRIPT=$(abspath flow/grade.tcl) RUN_LOG_NAME_STEM=5_grade \
   > $(BUILD)/grade/grade.log 2>&1; grep '^grade:' $(BUILD)/grade/grade.log; \
   grep -q '^grade: done' $(BUILD)/grade/grade.log || { tail -30 $(BUILD)/grade/grade.log; echo "grade: the stage failed"; exit 1; }
+
+# the metal-only stage on the base's routed database, in the flow's environment like the ECO stage
+run_spare_eco = SPARE_START_ODB=5_spare_start.odb SPARE_START_SDC=5_spare_start.sdc SPARE_CHANGES=$(abspath $(TRIAL_CHANGES)) \
+  SPARE_REPORT_DIR=$(abspath $(BUILD))/spare_eco $(run_orfs) run RUN_SCRIPT=$(abspath flow/spare_eco.tcl) \
+  RUN_LOG_NAME_STEM=5_spare_eco > $(BUILD)/spare_eco/spare_eco.log 2>&1; grep '^spare_eco:' $(BUILD)/spare_eco/spare_eco.log; \
+  grep -q '^spare_eco: done' $(BUILD)/spare_eco/spare_eco.log \
+  || { tail -30 $(BUILD)/spare_eco/spare_eco.log; echo "spare_eco: the stage failed"; exit 1; }
