@@ -310,3 +310,111 @@ release 1.2 that is fixed here.
        release's constraints. The grade's design description is refused unless the clock and its
        three one-period bounds take it.
      - ``make grade-cases`` (a bound left as a number is refused), ``make compare-releases``
+
+The spare-cell plan of the base (release 1.4) was reviewed before the base's first layout run by a
+reader who had no part in it, against release 1.1's final layout, release 1.0's global placement and
+small cases in the router's program. Rows R30 to R43 are the findings. The fixes are in the
+specification's Spare cells section as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - At 1.0's global placement tiles (15,0) and (15,3) hold no cell, since logic ends at
+       x = 247.1 um, and the insertion stopped on an empty tile.
+     - serious
+     - An empty tile keeps its group at its centre, which serves the tiles around it.
+     - the insertion on the base's global placement (``make base-place``), and the floorplan
+       check's reach figure
+   * - R31
+     - 1,137 cells of 1.1 lie above the band, in the channels and by the north pins (SRAM hold and
+       clock buffers, 24 ``u_state.index_line`` registers, the APB reset synchroniser, scan and
+       north port buffers), about 90 um from the nearest possible group against the 28 um bound.
+     - serious
+     - The reach bound covers the band. Cells above it have a bound of their own, 105 um, whose
+       delay fits ``pclk`` fixes only, and the plan says that a ``clk_core`` fix there needs a new
+       base. The check measures every placed cell.
+     - floorplan check on the placed and final base (``make fpcheck``, ``make fpcheck-final``)
+   * - R32
+     - A spare flip-flop held dont_touch after the tree stops hold repair on its scan input
+       (RSZ-3009 in a three-flop case); 24% of 1.1's scan inputs took a hold buffer.
+     - serious
+     - Spare flip-flops are never dont_touch. Every scan flip-flop is on the dont-use list, so repair
+       cannot resize or swap them, and their outputs drive the chains, so nothing removes them.
+     - the tree and global-route stages of the base; the cell check refuses a spare of another
+       master
+   * - R33
+     - No tile has a ``pclk`` majority (at most 51 against 119), so every spare flip-flop went on
+       ``clk_core``, and a ``pclk`` fix such as 1.1's ``irq`` flip-flop would mix clocks on a chain.
+     - serious
+     - The four tiles with the most ``pclk`` registers clock their spare from ``pclk``, on chain 15.
+     - scan check (chains of one clock, spare count), clock check of the base
+   * - R34
+     - Movable groups are legalised six times, and the 27.7 um bound left 0.3 um to the check.
+     - moderate
+     - Groups are fixed on legal sites when inserted. The bound counts a crossed tap and the
+       rounding to sites and rows (28.2 um, checked as 28.5 um).
+     - floorplan check's reach figure on the placed and final base
+   * - R35
+     - About 39 tiles hold no register on the ungated clock, so their spares need leaves of their
+       own, and the spares move the mean arrival that the clock check judges port skew against.
+     - moderate
+     - The plan counts the tree's buffers against release 1.1's. The spares are registers of the
+       tree like any other, and the clock check prints the mean with and without them.
+     - clock check and sign-off's clock figures of the base
+   * - R36
+     - The metal-only stage checked equivalence with the base's synthesis, which a real fix changes.
+     - moderate
+     - A fix is checked against the synthesis of the RTL that it implements; only a trial that keeps
+       the function uses the base's.
+     - the trial's sign-off configuration
+   * - R37
+     - 1.1's change, made like its ECO stage by copying cones of a new synthesis, takes 64 cells of
+       kinds that no group holds, and 119 cells when the synthesis is restricted to the spare kinds.
+     - moderate
+     - A fix is written as a patch on the base's netlist. 1.1's change so written takes about 18
+       cells of two or three groups, and the group holds two AOI22 for the ``irq`` function.
+     - the plan's sizing (specification, section Spare cells)
+   * - R38
+     - The plan gave the tie cell a 46 fF limit that belongs to gate outputs. The tie cell's view
+       has no capacitance limit.
+     - minor
+     - The text gives the load (about 27 fF for 30 pins) and says that the view sets no limit.
+     - none needed
+   * - R39
+     - A connection of a dont_touch cell or net cannot be changed (ODB-0370, ODB-0372).
+     - minor
+     - The metal-only stage lifts the hold for the change and restores it.
+     - the trial
+   * - R40
+     - Taking the last tied input of a group leaves its tie net without loads, and the stage
+       stopped on any net without loads.
+     - minor
+     - A group's tie net may be left without loads.
+     - the stage's net check (``flow/spare_eco.tcl``)
+   * - R41
+     - A spare flip-flop can end a chain, and a fix that makes it a synchroniser's first stage
+       breaks the crossing rule.
+     - minor
+     - The plan forbids that use, and the spare table marks the flip-flops that end a chain.
+     - spare table of the base
+   * - R42
+     - A metal-only change cannot add an antenna diode, and the plan had no answer for a long new
+       net.
+     - minor
+     - The stage stops on an antenna violation, and a long new net takes a spare buffer as a
+       repeater.
+     - the trial (``check_antennas`` in the stage)
+   * - R43
+     - The shared stitching script changes, so releases 1.0 to 1.3 are placed again from global
+       placement on.
+     - minor
+     - Their floorplan, placed and final DEF, final netlist and GDS are compared with the 1.3
+       release run.
+     - ``make compare-releases`` after each change and in the release run

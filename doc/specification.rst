@@ -671,8 +671,8 @@ base layers are made can be a change of metal and vias alone. Releases 1.0 to 1.
 Sizing
 ~~~~~~
 
-The spares are sized from the changes that a metal-only fix has to absorb. Each change below fits in one
-group of spares, and a group sits within reach of every logic cell.
+The spares are sized from the changes that a metal-only fix has to absorb. A fix is written as a patch
+on the base's netlist, and each change below fits in one group of spares.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +682,8 @@ group of spares, and a group sits within reach of every logic cell.
    * - changed decode or enable of a few gates
      - two to four of NAND2, NOR2, AND2, OR2 and INV
    * - new status flip-flop with set and clear
-     - the flip-flop, one AOI22 or OAI22 for hold, set and clear, one NOR2 or AND2 for the reset term
+     - the flip-flop, one or two AOI22 or OAI22 for hold, set and clear, one AND2 or NOR2 for the reset
+       term, an INV where the inverted output does not suit
    * - inverted polarity
      - one INV
    * - changed constant
@@ -691,6 +692,14 @@ group of spares, and a group sits within reach of every logic cell.
      - one XOR2
    * - long net or heavy load
      - the BUF as a repeater
+
+Release 1.1's change written this way takes about 18 cells. The ``irq`` flip-flop takes two AOI22 and
+a NAND2 for the OR of the four enabled flags, an AND2 for the reset term and an INV to the port buffer.
+``ID`` takes an AND2 and an OR2 on ``prdata[1:0]`` behind a decode of offset 0x000, up to ten two-input
+gates where the netlist has no such net. That is two or three neighbouring groups. A fix cannot copy
+whole cones from a new synthesis, as the ECO stage of release 1.1 did: the cones of ``irq`` and
+``prdata[1:0]`` of a synthesis restricted to the spare cells hold 119 cells, because the read
+multiplexer of those bits is rebuilt whole.
 
 A group holds the following cells, all RVT at the drive that synthesis uses most for such logic. Their
 sizes are the LEF outlines, and their leakage is the Liberty's state-independent value.
@@ -734,10 +743,10 @@ sizes are the LEF outlines, and their leakage is the Liberty's state-independent
      - 0.087
      - 1.87 / 0.15
    * - ``AOI22x1``
-     - 1
-     - 4
-     - 0.146
-     - 2.31 / 0.18
+     - 2
+     - 8
+     - 0.292
+     - 4.62 / 0.35
    * - ``OAI22x1``
      - 1
      - 4
@@ -764,83 +773,99 @@ sizes are the LEF outlines, and their leakage is the Liberty's state-independent
      - 0.044
      - 0.00 / 0.00
    * - group
-     - 15
-     - 26
-     - 1.662
-     - 26.5 / 1.95
+     - 16
+     - 30
+     - 1.808
+     - 28.85 / 2.12
 
-The groups stand on a grid of 16 columns and 5 rows over the logic band, 80 groups and 1,200 cells.
-Release 1.1 has 53,296 placed cells and 7,511 um2 of cell area, so the spares add about 2.3% of the
-cells and 133.0 um2 (1.8%) of area. They take 0.31 points of the 43,530 um2 core, so utilisation at
-the floorplan stays within the 54% target with its one-point allowance, and 1.1's final 56.1% would
-become about 56.4%. Their leakage is 2.12 uW at SS and 0.16 uW at TT, against 215.6 and 20.3 uW
-for release 1.1's standard cells. The 80 spare flip-flops are clocked every cycle, which adds their
-clock pins and a few leaf buffers to the tree's power. The area, utilisation and leakage are measured
-again on the placed and final databases.
+The groups stand on a grid of 16 columns and 5 rows over the logic band, 80 groups and 1,280 cells.
+Release 1.1 has 53,296 placed cells and 7,511 um2 of cell area, so the spares add 2.4% of the cells
+and 144.6 um2 (1.9%) of area. They take 0.33 points of the 43,530 um2 core, so utilisation at the
+floorplan stays within the 54% target with its one-point allowance, and 1.1's final 56.1% would
+become about 56.5%. Their leakage is 2.31 uW at SS and 0.17 uW at TT, against 215.6 and 20.3 uW for
+release 1.1's standard cells by the same timer. The area, utilisation and leakage are measured again
+on the placed and final databases.
 
 Placement
 ~~~~~~~~~
 
-The logic band is the core below the SRAM row and its halo, 255.10 x 84.64 um (x from 2.16 to
-257.26 um, y from 2.16 to 86.80 um), so each tile is 15.94 x 16.93 um. Logic fills the whole band at the
-0.40 placement density, so every tile gets one group. The groups are placed after global placement and
-before scan stitching. A group's place is the centre of its tile, moved toward the centroid of the
-tile's placed cells by at most a quarter of the tile in each direction, so that the group follows the
-logic without leaving the middle half of its tile. The group's cells stand side by side in one row,
-6.16 um long, and detailed placement then makes them legal with the rest. The SRAM row, its halos
-and the channels lie north of the band, so no group comes near them.
+The logic band is the core below the SRAM row and its halo, 255.10 x 84.64 um (x from 2.16 to 257.26
+um, y from 2.16 to 86.80 um), so each tile is 15.94 x 16.93 um. The groups are placed after global
+placement and before scan stitching. A group's place is the centre of its tile, moved toward the
+centroid of the tile's placed cells by at most a quarter of the tile in each direction, so that the
+group follows the logic without leaving the middle half of its tile. A tile that global placement
+leaves empty (the east end of the band, where logic stops near x = 247 um) keeps its group at its
+centre, where it serves the cells of the tiles around it. The group's 16 cells stand side by side on
+legal sites of one row, 6.70 um long and stepping over a tap cell where they meet one, and are fixed there, so legalisation,
+repair and later fixes move other cells around them. The SRAM row, its halos and the channels lie
+north of the band, so no group comes near them.
 
-A logic cell is then at most three quarters of a tile's width and height from its tile's group, and
-half a group's length more from the farthest cell of a kind, which bounds the distance from any cell
-in the band to the nearest spare of each kind at 0.75 x (15.94 + 16.93) + 3.08 = 27.7 um of
-Manhattan wire, checked as 28 um. At SS that wire (M2 and M3, 32 ohm/um and 0.173 fF/um) adds
+A cell in the band is then at most 0.75 x (15.94 + 16.93) = 24.7 um from its tile's group target,
+and the farthest cell of a kind is at most 3.5 um from the target, a tap crossed and the rounding
+to sites and rows included. That bounds the distance from any cell in the band to the nearest spare
+of each kind at 28.2 um of Manhattan wire, checked as 28.5 um. At SS that wire (M2 and M3, 32 ohm/um and 0.173 fF/um) adds
 0.9 kohm and 4.9 fF, 2.2 ps of wire delay, and the load slows the driver: a ``NAND2x1`` goes from
 24 to 57 ps and a ``BUFx4`` from 43 to 49 ps at a 30 ps input slew. A spare in a path therefore
 costs its own delay and about 35 ps for each far connection. Fixes in the ``pclk`` domain and in
-``clk_core`` paths with 100 ps or more of slack fit; a fix on a critical ``clk_core`` path needs a
-new base.
+``clk_core`` paths with 100 ps or more of slack fit.
+
+About 1,100 cells of release 1.1 lie outside the band: the SRAM wiring's hold and clock buffers in the
+three channels, 24 ``u_state.index_line`` registers and the APB reset synchroniser there, and the
+scan and north port buffers by the north pins. The farthest, at the head of a channel near
+y = 172.6 um, is about 90 um above the top row of groups and up to 15 um aside, so the bound there is
+105 um. That wire adds about 18 fF, and a ``NAND2x1`` driving it takes about 140 ps at SS, so a fix
+of that logic fits the ``pclk`` domain only. A ``clk_core`` fix in a channel needs a new base.
 
 Unused state and use
 ~~~~~~~~~~~~~~~~~~~~
 
 Every input of a group's gates and the flip-flop's D are tied to one net, driven by the group's
-``TIELOx1`` (26 pins, about 26 fF against the cell's 46 fF limit). The gates' outputs and the
-``TIEHI`` output are left open. The gates, the tie cells and the tie net are dont_touch from their
-insertion, so repair neither resizes, buffers nor removes them. A gate is taken into use by metal
-alone: the input's branch of the tie net is cut at the pin, and the pin and the open output are
-routed to their new nets.
+``TIELOx1`` (30 pins, about 27 fF; the tie cell's Liberty view sets no capacitance limit). The gates'
+outputs and the ``TIEHI`` output are left open. The gates, the tie cells and the tie net are
+dont_touch from their insertion, so repair neither resizes, buffers nor removes them. A gate is taken
+into use by metal alone: the input's branch of the tie net is cut at the pin, and the pin and the
+open output are routed to their new nets. A connection to a dont_touch cell or net can only be
+changed with the hold lifted, so the metal-only stage lifts it for the change and restores it.
 
 The flip-flop is the scan twin that every functional register uses, ``SDFHx1``. It is a register
-like the others from the start: its clock pin is joined to the ungated root of the clock that most
-registers of its tile use, so the tree builder gives it a leaf, its ``SE`` is on the ``scan_en``
-tree, and it is stitched into a chain by location with the rest. The tree builder stops on a
-dont_touch sink, so the flip-flop is left free until the tree is built and held as dont_touch from
-then on. In ``func`` it loads 0 every cycle. A fix cuts D from the tie net and routes it to the new
-logic, which includes the reset term, since the scan flip-flops have no asynchronous reset and every
-register takes its reset through D. The flip-flop can also move to the leaf of the register that it
-serves, and it stays on its chain, so shift and the chain order do not change when it is used.
+like the others from the start: its clock pin is joined to the ungated root of ``clk_core``, or of
+``pclk`` in the four tiles that hold most ``pclk`` registers, so that the tree builder gives it a
+leaf, its ``SE`` is on the ``scan_en`` tree, and it is stitched by location into a chain of its clock,
+chain 15 for ``pclk``. It is not dont_touch: the tree builder stops on a dont_touch sink, and hold
+repair cannot buffer its scan input. Repair cannot resize or swap it either, since every scan
+flip-flop is on the dont-use list, and nothing removes it, since its output drives its chain. In
+``func`` it loads 0 every cycle. A fix cuts D from the tie net and routes it to the new logic, which
+includes the reset term, since the scan flip-flops have no asynchronous reset and every register
+takes its reset through D. The flip-flop can also move to the leaf of the register that it serves,
+and it stays on its chain, so shift and the chain order do not change when it is used. A spare
+flip-flop that ends a chain must not become a synchroniser's first stage.
 
 What the spares change
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The spare flip-flops lengthen the chains they are stitched into, about five to six registers each,
-and add 80 sinks to the clock trees. The base's cell, register and chain counts, its utilisation and
-its area are reported with the spares and, where the plan gives a figure, without them. The project's
-floorplan and cell checks count the spares by kind, tile and name (``spare_<column>_<row>_<cell>_<n>``),
-check their distance to the logic and that they are unused, and fail on a spare that the plan does not
-allow. The scan check counts the spare flip-flops on the chains and the clock check their clock pins
-on the tree.
+The spare flip-flops lengthen the chains they are stitched into, about five registers each, and add
+80 sinks to the clock trees. Where a tile holds no register on the ungated clock, its spare needs a
+leaf of its own, so the tree gains buffers; the base's clock buffers are counted against release
+1.1's. The base's cell, register and chain counts, its utilisation and its area are reported with the
+spares and, where the plan gives a figure, without them. The project's floorplan and cell checks
+count the spares by kind, tile and name (``spare_<column>_<row>_<cell>_<n>``), measure the distance
+from every placed cell to the nearest spare of each kind, check that the spares are unused, and fail
+on a spare that the plan does not allow. The scan check counts the spare flip-flops on the chains and
+the clock check their clock pins on the trees.
 
-The insertion is a setting of the shared flow (``SPARE_GRID``, ``SPARE_GROUP`` and ``SPARE_REACH_UM`` in
-``flow/base.mk``) and is off for releases 1.0 to 1.3, whose layouts do not change.
+The insertion is a setting of the shared flow (``SPARE_GRID``, ``SPARE_GROUP``, ``SPARE_PCLK_GROUPS``,
+``SPARE_REACH_UM`` and ``SPARE_REACH_OUTSIDE_UM`` in ``flow/base.mk``) and is off for releases 1.0 to
+1.3, whose layouts do not change.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
 A metal-only fix is a scripted stage on the base's routed database. It reads a change list that
-connects spare pins to nets, named by a net or by another cell's pin, or to new nets, and cuts them
+connects spare pins to nets, named by a net or by another cell's pin, or to new nets, and so cuts them
 from the tie net. No cell is added, removed, moved or resized, and fill stays. The touched nets lose
 their wires, global routing updates their guides incrementally and the router routes them, and the
-final steps write the database, netlist, parasitics and GDS. Its sign-off holds the base layers
-(every cell and its place, fill included), ports, pins, pin order and outline to the base's final
-database, and checks equivalence with the base's synthesis.
+final steps write the database, netlist, parasitics and GDS. The stage stops on an antenna violation,
+since a metal-only change cannot add a diode. A long new net then takes a spare buffer as a repeater.
+The fix's sign-off holds the base layers (every cell and its place, fill included), ports, pins, pin
+order and outline to the base's final database, and checks equivalence with the synthesis of the RTL
+that the fix implements, which for a trial that keeps the function is the base's own.
