@@ -16,6 +16,9 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null)
 
+# the 1.4 base: version 2 laid out again with spare cells, and its metal-only trial
+BASE := build/base
+
 # the 1.2 speed grade: clk_core at 813.8 ps, by a timing ECO on the routed database of release 1.1
 GRADE := build/grade
 GRADE_PERIOD_NS := 0.8138
@@ -34,6 +37,10 @@ else ifneq ($(ROWS32_STAGE),)
 FUNC_SDC := constraints/tignish_spe.func.sdc
 FLOW_CONFIG := flow/rows32.mk
 SIGNOFF_CONFIG := signoff/tignish_spe_rows32.toml
+else ifneq ($(BASE_STAGE),)
+FUNC_SDC := constraints/tignish_spe.func.sdc
+FLOW_CONFIG := flow/base.mk
+SIGNOFF_CONFIG := signoff/tignish_spe_base$(if $(TRIAL_STAGE),_trial).toml
 else
 FUNC_SDC := constraints/tignish_spe.func.sdc
 FLOW_CONFIG := flow/config.mk
@@ -41,6 +48,8 @@ SIGNOFF_CONFIG := signoff/tignish_spe$(if $(ECO_STAGE),_eco).toml
 endif
 
 SYNTH_VT := RVT LVT
+# spare scan flip-flops that the flow configuration's plan gives, none where it has no spares
+SPARE_FLOPS := $(shell $(PYTHON) scripts/spare_plan.py --config $(FLOW_CONFIG) --count SDF)
 # a flow configuration that includes the 64-row block's takes its flavours unless it sets its own
 LAYOUT_VT := $(shell sed -n "s/^export ASAP7_USE_VT = //p" $(FLOW_CONFIG) flow/config.mk | head -n 1)
 
@@ -59,6 +68,11 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 ifneq ($(GRADE_STAGE),)
 SYNTH_NETLIST := $(ECO)/flow/synth/$(TOP).v
+endif
+# the base and its trial take version 2's synthesis, the netlist of release 1.1
+ifneq ($(BASE_STAGE),)
+SYNTH_DIR := $(ECO)/flow/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 endif
 ORFS_WORK := $(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
@@ -91,7 +105,7 @@ endef
 # the stamp holds the RTL files that design.json lists, not design.json itself, whose bench settings do not reach the netlist
 synth: $(SYNTH_NETLIST)
 
-ifeq ($(GRADE_STAGE),)
+ifeq ($(GRADE_STAGE)$(BASE_STAGE),)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL files"; exit 1; }
 	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(value run_synthesis) $(SYNTH_VT) $(DONT_USE) $(THREADS))
@@ -124,6 +138,25 @@ $(ROUTE_DEF): $(BUILD)/route/inputs.sha256
 	$(run_grade)
 	$(call write_def,$(RESULTS)/5_route.odb,$@)
 
+else ifneq ($(TRIAL_STAGE),)
+# the metal-only trial: the base's routed database takes spares into use by the change list, and only the nets
+# that it names are routed again
+START_RESULTS := $(BASE)/flow/orfs/results/asap7/$(TOP)/base
+FLOORPLAN_DEF := $(BASE)/flow/floorplan/$(TOP).def
+TRIAL_CHANGES := base/trial_changes.txt
+
+$(BUILD)/route/inputs.sha256: FORCE
+	$(call stamp,$@,$(START_RESULTS)/6_final.odb $(START_RESULTS)/6_final.sdc $(TRIAL_CHANGES) flow/spare_eco.tcl \
+	  $(FLOW_CONFIG) flow/config.mk,$(value run_orfs) $(value run_spare_eco) $(THREADS))
+
+$(ROUTE_DEF): $(BUILD)/route/inputs.sha256
+	rm -f $@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	mkdir -p $(RESULTS) $(BUILD)/spare_eco
+	cp $(START_RESULTS)/6_final.odb $(RESULTS)/5_spare_start.odb
+	cp $(START_RESULTS)/6_final.sdc $(RESULTS)/5_spare_start.sdc
+	$(run_spare_eco)
+	$(call write_def,$(RESULTS)/5_route.odb,$@)
+
 else ifeq ($(ECO_STAGE),)
 # floorplan: outline, scan swap, pins, macros, taps and power grid
 floorplan: $(FLOORPLAN_DEF)
@@ -144,7 +177,7 @@ $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha256
 gplace: $(GPLACE_DEF)
 
 $(BUILD)/gplace/inputs.sha256: $(FLOORPLAN_DEF) FORCE
-	$(call stamp,$@,$(BUILD)/floorplan/inputs.sha256 flow/scan_stitch.tcl,)
+	$(call stamp,$@,$(BUILD)/floorplan/inputs.sha256 flow/scan_stitch.tcl flow/spare_cells.tcl,)
 
 $(GPLACE_DEF): $(BUILD)/gplace/inputs.sha256
 	rm -f $@
@@ -272,13 +305,20 @@ driver-check: $(FINAL_DEF)
 	  $(addprefix --port ,$(FLOP_OUTPUTS))
 
 # the ECO's picture marks the cells that it added, the grade's those that it swapped
-ROUTED_IMAGE := doc/images/$(if $(GRADE_STAGE),grade_routed,$(if $(ECO_STAGE),eco_routed,$(if $(ROWS32_STAGE),rows32_routed,routed))).png
-ROUTED_MARKS := $(if $(GRADE_STAGE),$(BUILD)/grade/swaps.txt,$(if $(ECO_STAGE),$(BUILD)/eco/placement.txt))
+ROUTED_IMAGE := doc/images/$(if $(GRADE_STAGE),grade_routed,$(if $(ECO_STAGE),eco_routed,$(if $(ROWS32_STAGE),rows32_routed,$(if \
+  $(TRIAL_STAGE),trial_routed,$(if $(BASE_STAGE),base_routed,routed))))).png
+ROUTED_MARKS := $(if $(GRADE_STAGE),$(BUILD)/grade/swaps.txt,$(if $(ECO_STAGE),$(BUILD)/eco/placement.txt,$(if \
+  $(BASE_STAGE),$(BUILD)/final/spares.txt)))
 
 routed-image: $(ROUTED_IMAGE)
 
-$(ROUTED_IMAGE): $(FINAL_DEF) $(FINAL_GDS) flow/routed_image.py
+$(ROUTED_IMAGE): $(FINAL_DEF) $(FINAL_GDS) flow/routed_image.py $(filter %/spares.txt,$(ROUTED_MARKS))
 	$(run_routed_image)
+
+# the spare cells of a final layout, marked in its picture
+$(BUILD)/final/spares.txt: $(FINAL_DEF)
+	sed -n 's/^ *- \(spare_[^ ]*\) .*/\1/p' $< > $@
+	@test -s $@ || { echo "spares: no spare cells in $<"; exit 1; }
 
 # hand-off views, from the final database and the constraints of each mode
 VIEWS := $(BUILD)/views
@@ -320,7 +360,7 @@ readback_liberty = $(foreach lib,$(call asap7_liberty,$(1),$(LAYOUT_VT)),$(if $(
 
 # views of the four releases: 1.0's in build/flow/views, the ECO's in build/eco/flow/views, the grade's in
 # build/grade/flow/views and the derivative's in build/rows32/flow/views
-views: $(VIEWS)/README $(if $(ECO_STAGE)$(GRADE_STAGE)$(ROWS32_STAGE),,eco-views grade-views rows32-views)
+views: $(VIEWS)/README $(if $(ECO_STAGE)$(GRADE_STAGE)$(ROWS32_STAGE)$(BASE_STAGE),,eco-views grade-views rows32-views base-views)
 
 eco-views: eco
 	$(ECO_MAKE) views
@@ -397,6 +437,8 @@ ECO_SIGNOFF_STEPS := $(SIGNOFF_STEPS) driver-check
 GRADE_SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS)
 # the derivative is a layout of its own, so its placed design also meets the whole floorplan check
 ROWS32_SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS) fpcheck
+# the base too, and with its spares on the final database as well
+BASE_SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS) fpcheck fpcheck-final
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -433,8 +475,18 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	else \
 	  echo "=== 1.3 rows32 FAILED"; failed=$$((failed + 1 + $(words $(ROWS32_SIGNOFF_STEPS)))); \
 	fi; \
+	echo "=== 1.4 base"; \
+	if $(MAKE) --no-print-directory base; then \
+	  echo "=== 1.4 base passed"; \
+	  for step in $(BASE_SIGNOFF_STEPS); do \
+	    echo "=== 1.4 $$step"; \
+	    if $(BASE_MAKE) $$step; then echo "=== 1.4 $$step passed"; else echo "=== 1.4 $$step FAILED"; failed=$$((failed + 1)); fi; \
+	  done; \
+	else \
+	  echo "=== 1.4 base FAILED"; failed=$$((failed + 1 + $(words $(BASE_SIGNOFF_STEPS)))); \
+	fi; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS) eco $(ECO_SIGNOFF_STEPS) grade $(GRADE_SIGNOFF_STEPS) rows32 \
-	  $(ROWS32_SIGNOFF_STEPS)) steps failed"; \
+	  $(ROWS32_SIGNOFF_STEPS) base $(BASE_SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0
 
 # continuous integration, the test command of the README
@@ -482,7 +534,10 @@ early: $(GPLACE_DEF)
 fpcheck: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG)
 
-PLACED_IMAGE := doc/images/$(if $(ROWS32_STAGE),rows32_placed,placed).png
+fpcheck-final: $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG)
+
+PLACED_IMAGE := doc/images/$(if $(ROWS32_STAGE),rows32_placed,$(if $(BASE_STAGE),base_placed,placed)).png
 
 image: $(PLACED_IMAGE)
 
@@ -495,7 +550,8 @@ clean:
 
 # simulation checks on the RTL and a layout netlist, the final one once it exists, else the placed one:
 # a four-state reset simulation, and a scan shift through every chain
-SIM_DIR ?= $(if $(GRADE_STAGE),$(GRADE)/sim,$(if $(ECO_STAGE),build/eco/sim,$(if $(ROWS32_STAGE),build/rows32/sim,build/sim)))
+SIM_DIR ?= $(if $(GRADE_STAGE),$(GRADE)/sim,$(if $(ECO_STAGE),build/eco/sim,$(if $(ROWS32_STAGE),build/rows32/sim,$(if \
+  $(TRIAL_STAGE),$(BASE)/trial_sim,$(if $(BASE_STAGE),$(BASE)/sim,build/sim)))))
 SIM_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(GPLACE_NETLIST))
 SIM_THREADS ?= 4
 SIM_CELLS := $(SIM_DIR)/cells.v
@@ -515,7 +571,8 @@ reset-sim: $(SIM_CELLS)
 
 scan-sim: $(SIM_CELLS)
 	@test -f "$(SIM_NETLIST)" || { echo "scan-sim: no netlist at '$(SIM_NETLIST)'"; exit 1; }
-	$(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST) --chains 16 --out $(SIM_DIR)/chains.hex --table $(SIM_DIR)/chains.txt
+	$(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST) --chains 16 --out $(SIM_DIR)/chains.hex --table $(SIM_DIR)/chains.txt \
+	  --spare-flops $(SPARE_FLOPS)
 	$(run_scan_sim)
 
 # commit and reset runs with pclk at other phases against clk_core and 3% off 10 ns both ways, in simulation
@@ -680,7 +737,7 @@ grade: eco $(GRADE)/design.json $(GRADE_START_SPEF)
 grade-views: grade
 	$(GRADE_MAKE) views
 
-# a change to a shared script, setting or constraint must leave releases 1.0 to 1.2 as they were: their
+# a change to a shared script, setting or constraint must leave releases 1.0 to 1.3 as they were: their
 # floorplan, placed and final DEF, final netlist and GDS are compared with a reference build, such as that
 # of a release run, apart from dates
 COMPARED_STAGES := floorplan/$(TOP).def place/$(TOP).def final/$(TOP).def final/$(TOP).v final/$(TOP).gds
@@ -690,14 +747,14 @@ compare-releases:
 	@test -n "$(REFERENCE)" || { echo "compare-releases: give REFERENCE, the build folder of a reference run"; exit 1; }
 	$(PYTHON) scripts/compare_builds.py --build build --reference $(REFERENCE) \
 	  $(addprefix flow/,$(COMPARED_STAGES)) $(addprefix eco/flow/,$(filter final/%,$(COMPARED_STAGES))) \
-	  $(addprefix grade/flow/,$(filter final/%,$(COMPARED_STAGES)))
+	  $(addprefix grade/flow/,$(filter final/%,$(COMPARED_STAGES))) $(addprefix rows32/flow/,$(COMPARED_STAGES))
 
 # standard-cell leakage of every release's final netlist at SS and TT, each corner in a session of its own,
 # from the timer's default activity; the SRAM has one Liberty view, at TT, which the flow lists for every
 # corner, so its leakage is given once, from that view, as an estimate
 LEAKAGE := build/leakage
 LEAKAGE_RELEASES := 1.0:build/flow:$(SHARED_SDC) 1.1:$(ECO)/flow:$(SHARED_SDC) 1.2:$(GRADE)/flow:$(GRADE_SDC) \
-  1.3:$(ROWS32)/flow:$(SHARED_SDC)
+  1.3:$(ROWS32)/flow:$(SHARED_SDC) 1.4:$(BASE)/flow:$(SHARED_SDC)
 
 .PHONY: leakage
 leakage: flow/grade_analysis.tcl
@@ -735,3 +792,47 @@ grade-analysis: $(GRADE_START_SPEF) flow/grade_analysis.tcl scripts/grade_paths.
 
 grade-analysis-final: $(GRADE_FINAL_SPEF) flow/grade_analysis.tcl scripts/grade_paths.py
 	$(call run_grade_analysis,$(dir $(GRADE_FINAL_SPEF)),$(GRADE)/flow/final/$(TOP).v,$(GRADE_FINAL_SPEF))
+
+# release 1.4, the base: version 2's synthesis laid out again on the 64-row outline with release 1.1's pins and
+# spare cells (flow/base.mk); its design description is version 2's with the base's flow configuration
+
+.PHONY: base base-src base-place base-views base-ci-flow base-equiv base-early base-fpcheck trial trial-signoff
+
+base-src: $(BASE)/design.json
+
+$(BASE)/design.json: $(ECO)/design.json
+	mkdir -p $(BASE)
+	sed 's#"flow/config.mk"#"flow/base.mk"#' $< > $@
+
+# the base's own make: the stage chain from version 2's synthesis, on the 64-row outline
+BASE_MAKE = $(MAKE) --no-print-directory BASE_STAGE=1 BUILD=$(BASE)/flow DESIGN_JSON=$(BASE)/design.json
+
+base-synth: $(BASE)/design.json
+	$(ECO_MAKE) synth
+
+base-place: base-synth
+	$(BASE_MAKE) place
+
+base: base-synth
+	$(BASE_MAKE) final
+
+base-views: base
+	$(BASE_MAKE) views
+
+base-ci-flow: base-synth
+	$(BASE_MAKE) ci-flow
+
+base-equiv: base-synth
+	$(BASE_MAKE) equiv
+
+base-early: base-synth
+	$(BASE_MAKE) early
+
+base-fpcheck: base-synth
+	$(BASE_MAKE) fpcheck
+
+# the metal-only trial on the base's routed database, with a sign-off configuration of its own
+TRIAL_MAKE = $(MAKE) --no-print-directory BASE_STAGE=1 TRIAL_STAGE=1 BUILD=$(BASE)/trial DESIGN_JSON=$(BASE)/design.json
+
+trial: base
+	$(TRIAL_MAKE) final

@@ -1,4 +1,4 @@
-"""Draws the placed design from its DEF: SRAMs, scan flops, other cells, keep-outs and pins."""
+"""Draws the placed design from its DEF: SRAMs, scan flops, detector lanes, spares, other cells, keep-outs and pins."""
 
 import os
 
@@ -21,6 +21,7 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = os.environ["LEFS"].split()
 options.lefdef_config.produce_placement_blockages = True
 options.lefdef_config.placement_blockage_layer = "KEEPOUT"
+options.lefdef_config.instance_property_name = 1
 placed = db.Layout()
 placed.read(os.environ["DEF"], options)
 top = placed.top_cell()
@@ -31,18 +32,21 @@ picture.dbu = placed.dbu
 canvas = picture.create_cell("placed")
 kinds = {
     "die": (0x404040, 0), "keepout": (0xe0a000, 1), "sram": (0x6a9fd8, 2), "logic": (0x5cb85c, 3),
-    "flop": (0xd9534f, 4), "gate": (0xffffff, 5), "pin": (0xffd700, 6),
+    "flop": (0xd9534f, 4), "gate": (0xffffff, 5), "pin": (0xffd700, 6), "lane0": (0xc060ff, 7), "lane1": (0xff80c0, 9),
+    "spare": (0x00e5ff, 8),
 }
 layers = {name: picture.layer(index, 0) for name, (_, index) in kinds.items()}
 
 
-def kind_of(master):
+def kind_of(master, name):
+    if name.startswith("spare_"):
+        return "spare"
     if master.startswith("fakeram"):
         return "sram"
     if "_ASAP7_75t_" not in master or master.startswith("TAPCELL"):
         return None
     if master.startswith("SDFH"):
-        return "flop"
+        return "lane" + name[10] if name.startswith("u_detector") else "flop"
     if master.startswith("ICG"):
         return "gate"
     return "logic"
@@ -50,10 +54,13 @@ def kind_of(master):
 
 for instance in top.each_inst():
     master = placed.cell(instance.cell_index).name
-    kind = kind_of(master)
+    name = str(instance.property(1) or "")
+    kind = kind_of(master, name)
     if kind:
         width, height = sizes[master]
         outline = db.Box(0, 0, round(width / placed.dbu), round(height / placed.dbu))
+        if kind == "spare":
+            outline = outline.enlarged(300, 300)
         canvas.shapes(layers[kind]).insert(outline.transformed(instance.trans))
 canvas.shapes(layers["die"]).insert(top.bbox())
 for info_index in placed.layer_indexes():

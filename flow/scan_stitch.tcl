@@ -80,6 +80,16 @@ proc port_location {bterm} {
   list $x $y
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# spare cells, when the flow's settings ask for them
+if {[env_var_exists_and_non_empty SPARE_GRID]} {
+  source $::env(FLOW_DIR)/spare_cells.tcl
+}
+
 # scan flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -101,11 +111,6 @@ proc first_stage {inst} {
         && $::stitch_domain($object) ne $::stitch_domain($inst)} { return 1 }
   }
   return 0
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # one strip of registers: down its west half from the north edge, back up its east half

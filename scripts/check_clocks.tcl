@@ -113,6 +113,7 @@ result [expr {$untreed == 0}] "$corner: $untreed clock pins on a clock port's ow
 
 # arrivals by clock
 set arrivals {}
+set functional_arrivals {}
 set port_arrivals {}
 set unclocked 0
 foreach pin $register_pins {
@@ -123,11 +124,24 @@ foreach pin $register_pins {
     continue
   }
   dict lappend arrivals $clock $time
+  if {![string match spare_* [[instance_of $pin] getName]]} { dict lappend functional_arrivals $clock $time }
   if {[dict exists $port_insts [[instance_of $pin] getName]]} {
     dict lappend port_arrivals $clock [list [get_property $pin full_name] $time]
   }
 }
 result [expr {$unclocked == 0}] "$corner: $unclocked register clock pins without a propagated clock"
+
+# spare flip-flops: exactly as many as the plan gives, each with a propagated clock
+set spare_expected [expr {[info exists ::env(SPARE_FLOPS)] && $::env(SPARE_FLOPS) ne "" ? $::env(SPARE_FLOPS) : 0}]
+set spare_pins {}
+set spare_clocked 0
+foreach pin $register_pins {
+  if {![string match spare_* [[instance_of $pin] getName]]} continue
+  lappend spare_pins $pin
+  if {[clock_of $pin] ne "" && [arrival $pin] ne ""} { incr spare_clocked }
+}
+result [expr {[llength $spare_pins] == $spare_expected && $spare_clocked == $spare_expected}] \
+  "$corner: [llength $spare_pins] spare flip-flops, $spare_clocked of them on a propagated clock (plan $spare_expected)"
 
 set skew_limit [setting PORT_SKEW_PS]
 set sram_early [setting SRAM_EARLY_PS]
@@ -139,6 +153,11 @@ dict for {clock times} $arrivals {
   set high [tcl::mathfunc::max {*}$times]
   puts [format "check_clocks: %s %s: %d registers, insertion delay %.1f to %.1f ps, mean %.1f ps" \
     $corner $clock [llength $times] $low $high $mean]
+  if {[dict exists $functional_arrivals $clock] && [llength [dict get $functional_arrivals $clock]] != [llength $times]} {
+    set functional [dict get $functional_arrivals $clock]
+    puts [format "check_clocks: %s %s: mean %.1f ps without the %d spare flip-flops" $corner $clock \
+      [expr {[tcl::mathop::+ {*}$functional] / [llength $functional]}] [expr {[llength $times] - [llength $functional]}]]
+  }
   result [expr {$high <= $insertion_max}] [format "%s %s: largest insertion delay %.1f ps (limit %.0f)" \
     $corner $clock $high $insertion_max]
 

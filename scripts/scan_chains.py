@@ -180,6 +180,7 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--out", required=True)
     parser.add_argument("--table", help="also write a table of the chains for the integration notes")
+    parser.add_argument("--spare-flops", type=int, default=0, help="spare scan flip-flops that the plan gives")
     arguments = parser.parse_args()
 
     instances, aliases = parse(arguments.netlist)
@@ -202,6 +203,11 @@ def main():
     for chain, (length, inverted, clock) in enumerate(chains):
         print(f"scan_chains: chain {chain}, {clock}, {length} flip-flops, {'inverting' if inverted else 'not inverting'}")
     print(f"scan_chains: {flops} scan flip-flops, all on the {arguments.chains} chains")
+    spares = sum(1 for cell, name, _ in instances if SCAN_FLOP.match(cell) and name.lstrip("\\").startswith("spare_"))
+    print(f"scan_chains: {spares} of them spare flip-flops (plan {arguments.spare_flops})")
+    if spares != arguments.spare_flops:
+        print("scan_chains: the spare flip-flops on the chains differ from the plan")
+        return 1
     return 0
 
 
