@@ -219,47 +219,90 @@ run's instance report by ``scripts/power_split.py``:
 
 The sign-off command adds the specification's 4 mW for each SRAM to what the SRAMs' Liberty view
 gives, so the SRAM rows and the total are estimates, resting on a typical-only SRAM view and an
-assumed figure. The standard cells leak 0.025 mW at TT: 0.020 mW in the LVT cells (32.0% of the
-cells) and 0.005 mW in the RVT cells (68.0%), with no SLVT cell, against the specification's limit
-of 25% SLVT. Leakage at the slow corner is given below.
+assumed figure. With the workload's activity the standard cells leak 0.025 mW at TT, 0.020 mW in the
+LVT cells (32.0% of the cells) and 0.005 mW in the RVT cells (68.0%). No cell is SLVT, against the
+specification's limit of 25%. The next section gives leakage at the slow corner and explains why the
+static timer's figure at TT is lower.
 
 Leakage
 ~~~~~~~
 
 The fanless chassis runs hot, so leakage is given at the slow corner (SS, 0.63 V, 100 C) as well as
-at TT. ``make leakage`` times each release's final netlist and parasitics in the static timer, one
-session for each corner, with the timer's default activity, and takes the leakage of the standard
-cells from its power report. The SRAM has one Liberty view, at TT, which the flow lists for every
-corner. Its leakage is therefore given once, from that view, and is an estimate. No SS figure exists
-for it, and the SS session's SRAM figure (the TT value again) is left out.
+at TT (0.7 V, 25 C). ``make leakage`` times each release's final netlist and parasitics in the static
+timer, one session for each corner, with the timer's default activity, and takes the leakage of the
+standard cells from its power report. The SRAM has one Liberty view, at TT, which the flow lists for
+every corner. Its leakage is therefore given once, from that view, and is an estimate. No SS figure
+exists for it, and the SS session's SRAM figure (the TT value again) is left out.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
-     - Standard cells at SS (uW)
-     - Standard cells at TT (uW)
+     - Standard cells, default activity, SS (uW)
+     - Standard cells, default activity, TT (uW)
+     - Standard cells, workload, TT (uW)
+     - Standard cells, state average, SS (uW)
+     - Standard cells, state average, TT (uW)
      - SRAMs at TT, estimate (uW)
    * - 1.0
      - 215.57
      - 20.31
+     - 24.95
+     - 313.41
+     - 29.82
      - 773.4 (six)
    * - 1.1
      - 215.62
      - 20.31
+     - 24.96
+     - 313.48
+     - 29.82
      - 773.4 (six)
    * - 1.2
      - 283.20
      - 30.91
+     - 39.16
+     - 425.83
+     - 47.42
      - 773.4 (six)
    * - 1.3
      - 210.28
      - 20.12
+     - 24.43
+     - 305.83
+     - 29.48
      - 515.6 (four)
 
-Standard-cell leakage at SS is 10.6 times that at TT in releases 1.0 and 1.1, 9.2 times in 1.2 and
-10.5 times in 1.3. The figures come from
-``make leakage`` on the builds of runs R21 (1.0 to 1.2, equal to the release builds) and R22 (1.3).
+The default-activity figures come from ``make leakage`` on the builds of runs R21 (1.0 to 1.2, equal
+to the release builds) and R22 (1.3), recorded in run R23. The workload figures are the standard
+cells' part of sign-off's power in the release run R24, summed over its instance report, and for
+release 1.0 they equal the Power section's split of run R15. By the default-activity figures,
+standard-cell leakage at SS is 10.6 times that at TT in releases 1.0 and 1.1, 9.2 times in 1.2 and
+10.5 times in 1.3.
+
+The two TT figures use the same Liberty views and count the same cells. Both leave out the SRAMs,
+and tap, filler and decap cells have no leakage in these views. They differ in activity. A cell's
+Liberty view gives its leakage for each state of its pins, and the timer weighs each state by the
+product of its pins' probabilities of being high. ``make leakage`` takes those probabilities from
+the timer's default, one half at every input port, carried through the logic, and sign-off takes
+them from the workload simulation. Each state names the output pin beside the inputs, and the
+product treats the output as independent of them, so the weights of a cell sum to less than one.
+The shortfall is largest at probabilities near one half. A buffer whose input is high half the time
+is counted at half of its leakage. In the workload more than half of the pins (59% in release 1.0)
+are high for less than 10% or for more than 90% of the time, so its weights cover more of each cell,
+and its figure is 21% to 27% higher.
+
+Both figures therefore count only part of each cell's leakage. The state average does not depend on
+activity. It is each cell's leakage as its Liberty view gives it without a state, which is the mean
+over its states, summed over the cells of run R24's instance report with the ASAP7 views at SS and
+TT. No make target computes it. The default activity gives 65% to 69% of it, and the workload 83% to
+84% at TT.
+
+The specification gives the chassis' leakage budget no figure and limits SLVT to 25% of the cells
+for it. The budget is judged on that share, which the cell check measures in every release. Releases
+are compared on the default-activity figures, which ``make leakage`` gives for every release and both
+corners by one method. A chip that adds the block to its own leakage budget should take the state
+average at SS, which counts every state of every cell.
 
 Test
 ----
@@ -482,8 +525,8 @@ release 1.0.
 
 The grade's standard-cell leakage at TT is 52% above that of release 1.1. The figures below come from
 the static timer at TT with default activity, on sign-off's extraction of each final layout (``make
-grade-analysis`` for 1.1, ``make grade-analysis-final`` for 1.2). They therefore differ from the
-0.025 mW of the Power section, which the workload's activity gives.
+grade-analysis`` for 1.1, ``make grade-analysis-final`` for 1.2). They equal the default-activity
+figures of section Leakage, which explains why the workload gives more.
 
 .. list-table::
    :header-rows: 1
