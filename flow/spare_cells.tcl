@@ -143,6 +143,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
             [$inst findITerm D] connect $low
             [$inst findITerm CLK] connect [dict get $clock_nets $domain]
             [$inst findITerm SE] connect $scan_enable
+            [$inst findITerm QN] connect [odb::dbNet_create $spare_block "${prefix}_chain"]
           }
           default {
             foreach iterm [$inst getITerms] {
