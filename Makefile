@@ -76,6 +76,7 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 include tools/flow.mk
 
 .PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check driver-check routed-image views \
+  lef-compare \
   signoff-timing signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
   ci model-test function eco-function grade-function floorplan-cases views-cases driver-cases grade-cases
 all: final
@@ -368,6 +369,12 @@ $(VIEWS)/README: $(FINAL_DEF) $(FINAL_GDS) $(RESULTS)/6_final.odb flow/views.tcl
 	  --out $(VIEWS)/work/port_slacks.txt
 	$(call run_views,check)
 	@cat $@
+
+# the abstract against another release's, 1.1's by default: outline, pin names, directions and shapes
+REFERENCE_LEF ?= $(ECO)/flow/views/$(TOP).lef
+
+lef-compare: $(VIEWS)/README
+	$(PYTHON) scripts/compare_lef.py $(VIEWS)/$(TOP).lef $(REFERENCE_LEF)
 
 $(SIGNOFF_REPORT):
 	@echo "views: no sign-off report at $@; run make signoff or make signoff-timing on this build first"; exit 1

@@ -5,7 +5,8 @@ floorplan_good.def keeps the die, the bottom and top rows, the six SRAMs, two pi
 channel blockages. floorplan_pin_moved.def moves hist_data[63] from the east end of the south edge into
 the FFT stream, and floorplan_die_moved.def widens the die by one placement site; the check must refuse
 both. With --lef, the abstract of the same build is cut to those pins as pin_order_abstract.lef, the
-views' pin order case. Usage:
+views' pin order case, with abstract_reordered.lef (its pins and shapes in reverse order) and
+abstract_pin_moved.lef (trace_data[95] one M5 track east) for the abstract comparison. Usage:
 make_floorplan_cases.py build/flow/floorplan/tignish_spe.def [--lef build/flow/views/tignish_spe.lef]
 """
 
@@ -57,6 +58,25 @@ def reduce_lef(text):
     return head + "".join(pins[name] for name in sorted(pins)) + "END tignish_spe\nEND LIBRARY\n"
 
 
+def reorder_lef(text):
+    head, body = re.match(r"(.*?^  SIZE[^\n]*\n)(.*)", text, re.S | re.M).groups()
+    pins = re.findall(r"^  PIN (?:\S+)\n.*?^  END \S+\n", body, re.S | re.M)
+    reordered = []
+    for pin in reversed(pins):
+        reordered.append(re.sub(r"((?:^        RECT[^\n]*\n)+)",
+                                lambda match: "".join(reversed(match.group(1).splitlines(True))), pin, flags=re.M))
+    return head + "".join(reordered) + body[body.rindex("END tignish_spe"):]
+
+
+def move_lef_pin(text, pin, step_um):
+    def shift(match):
+        x0, y0, x1, y1 = (float(value) for value in match.group(2).split())
+        return "%s%.3f %.3f %.3f %.3f ;" % (match.group(1), x0 + step_um, y0, x1 + step_um, y1)
+
+    block = re.search(r"^  PIN %s\n.*?^  END %s\n" % (re.escape(pin), re.escape(pin)), text, re.S | re.M).group(0)
+    return text.replace(block, re.sub(r"(RECT\s+)([-0-9. ]+?)\s*;", shift, block))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -74,8 +94,11 @@ def main():
         with open(os.path.join(HERE, name), "w") as handle:
             handle.write(content)
     if arguments.lef:
-        with open(os.path.join(HERE, "pin_order_abstract.lef"), "w") as handle:
-            handle.write(reduce_lef(open(arguments.lef).read()))
+        abstract = reduce_lef(open(arguments.lef).read())
+        for name, content in (("pin_order_abstract.lef", abstract), ("abstract_reordered.lef", reorder_lef(abstract)),
+                              ("abstract_pin_moved.lef", move_lef_pin(abstract, "trace_data[95]", 0.048))):
+            with open(os.path.join(HERE, name), "w") as handle:
+                handle.write(content)
 
 
 if __name__ == "__main__":

@@ -6,6 +6,9 @@ Pin order: pin_order_abstract.lef is the abstract of the build that floorplan_go
 The pin order written from floorplan_good.def must match it, and the one written from floorplan_pin_moved.def,
 where hist_data[63] sits in the FFT stream, must not.
 
+Abstracts: the same abstract must compare equal with abstract_reordered.lef, its pins in reverse order, and
+differ from abstract_pin_moved.lef in the one shape of trace_data[95], which lies one M5 track east.
+
 Port slacks: ../fixtures/port_slacks_report.json holds the func slack items of a sign-off timing run, and each
 read-back is compared with it at the Makefile's PORT_SLACK_TOLERANCE_PS.
 port_slacks_readback.tsv is the func read-back of the views' constraints on the same layout, with the views'
@@ -69,6 +72,18 @@ def main():
         refused = [line for line in output.splitlines() if line.startswith("pin_order: FAIL hist_data[63]")]
         results.append(("pin order of floorplan_pin_moved.def is refused at hist_data[63]",
                         status == 1 and bool(refused), output))
+    status, output = run([os.path.join(SCRIPTS, "compare_lef.py"), os.path.join(HERE, "pin_order_abstract.lef"),
+                          os.path.join(HERE, "abstract_reordered.lef")])
+    results.append(("abstract_reordered.lef compares equal with pin_order_abstract.lef",
+                    status == 0 and "compare_lef: PASS tignish_spe, 15 pins and 15 pin shapes" in output, output))
+    status, output = run([os.path.join(SCRIPTS, "compare_lef.py"), os.path.join(HERE, "pin_order_abstract.lef"),
+                          os.path.join(HERE, "abstract_pin_moved.lef")])
+    differences = [line for line in output.splitlines() if line.startswith("compare_lef: pin ")]
+    results.append(("abstract_pin_moved.lef differs from pin_order_abstract.lef in the shape of trace_data[95] alone",
+                    status == 1 and differences == [
+                        "compare_lef: pin trace_data[95] shape M5 RECT 186.336 0 186.36 0.084 only in pin_order_abstract.lef",
+                        "compare_lef: pin trace_data[95] shape M5 RECT 186.384 0 186.408 0.084 only in abstract_pin_moved.lef"]
+                    and "2 differences" in output, output))
     status, output = port_slacks("port_slacks_readback.tsv", "spef_total_signoff.spef")
     results.append(("port slacks of the read-back agree with sign-off", status == 0 and "port_slacks: PASS" in output,
                     output))
