@@ -19,20 +19,42 @@ NORTH = [
     ("scan", ["scan_"]),
 ]
 SRAM_MASTER = "fakeram7_256x256"
+SITE_WIDTH = 0.054
+OFF = ("", "0", "false", "no", "off")
 CHECKS = ["utilisation", "outline", "macros", "keepouts", "pins", "layers", "chains"]
 
 
 def read_config(path, settings=None):
     settings = {} if settings is None else settings
     with open(path) as config:
-        for line in config:
-            included = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
-            if included:
-                read_config(os.path.join(os.path.dirname(path), included.group(1)), settings)
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        text = re.sub(r"\\\n", " ", config.read())
+    for line in text.splitlines():
+        included = re.match(r"\s*include\s+(.*?)\s*$", line)
+        if included:
+            read_config(include_path(path, included.group(1)), settings)
+        match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
     return settings
+
+
+def include_path(config, target):
+    # a leading make expression, $(FLOW_DIR)/ or $(dir $(abspath ...)), stands for the including file's folder
+    while target.startswith("$("):
+        depth = 0
+        for index, character in enumerate(target):
+            depth += {"(": 1, ")": -1}.get(character, 0)
+            if character == ")" and depth == 0:
+                break
+        target = target[index + 1:]
+    return os.path.join(os.path.dirname(config), target.lstrip("/"))
+
+
+def platform_lefs():
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    return [os.path.join(platform, name) for name in (
+        "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef")]
 
 
 def sram_row(settings):
@@ -89,10 +111,12 @@ class Def:
             layer = re.search(r"\+\s*LAYER\s+(\S+)", body)
             place = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)
             use = re.search(r"\+\s*USE\s+(\S+)", body)
+            direction = re.search(r"\+\s*DIRECTION\s+(\S+)", body)
             self.pins[name] = {
                 "layer": layer.group(1) if layer else None,
                 "xy": (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu) if place else None,
                 "use": use.group(1) if use else "SIGNAL",
+                "direction": direction.group(1) if direction else "INOUT",
             }
         self.blockages = []
         for body in statements(self.section(text, "BLOCKAGES")):
@@ -105,7 +129,9 @@ class Def:
             if not body.startswith("-"):
                 continue
             name = self.unescape(body.split()[1])
-            self.nets[name] = [(self.unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+            # the connections stand before the first option, and routed nets hold points in parentheses after it
+            connections = re.split(r"\s\+\s", body, maxsplit=1)[0]
+            self.nets[name] = [(self.unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
 
     @staticmethod
     def section(text, name):
@@ -125,6 +151,9 @@ class Checker:
         self.floorplan = floorplan
         self.sram_row = sram_row(config)
         self.failures = 0
+
+    def note(self, check, text):
+        print("INFO %s: %s" % (check, text))
 
     def report(self, check, ok, text):
         print("%s %s: %s" % ("PASS" if ok else "FAIL", check, text))
@@ -236,6 +265,28 @@ class Checker:
         self.report("keepouts", not intruders, "%d cells inside the %.1f um halo of an SRAM%s" % (
             len(intruders), halo, (": " + " ".join(intruders[:5])) if intruders else ""))
 
+        # corners beside the row: from the core's edge to the outer macro's halo, and from the macros' south
+        # edge to the core's north edge, as the macro placement blocks them
+        if self.config.get("SRAM_CORNERS_BLOCKED", "").strip().lower() in OFF:
+            return
+        placed = [boxes[name] for name in names if name in boxes]
+        if not placed:
+            self.report("keepouts", False, "no SRAMs beside which to find the corners")
+            return
+        core = self.core(self.layout)
+        west = min(placed, key=lambda box: box[0])
+        east = max(placed, key=lambda box: box[2])
+        for side, corner in (("west", (core[0], west[1], west[0] - halo, core[3])),
+                             ("east", (east[2] + halo, east[1], core[2], core[3]))):
+            size = "%.3f to %.3f x %.3f to %.3f um" % (corner[0], corner[2], corner[1], corner[3])
+            if corner[2] - corner[0] < SITE_WIDTH:
+                self.note("keepouts", "the %s corner beside the SRAM row, %s, is narrower than a site" % (side, size))
+                continue
+            covered = any(soft and box[0] <= corner[0] + 1e-3 and box[2] >= corner[2] - 1e-3
+                          and box[1] <= corner[1] + 1e-3 and box[3] >= corner[3] - 1e-3
+                          for soft, box in self.layout.blockages)
+            self.report("keepouts", covered, "soft blockage over the %s corner beside the SRAM row, %s" % (side, size))
+
     def check_pins(self):
         die = self.layout.die
         signal = {name: pin for name, pin in self.layout.pins.items() if pin["use"] not in ("POWER", "GROUND")}
@@ -325,17 +376,14 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="layout", required=True, help="placed or final DEF")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan stage, for utilisation (default: --def)")
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--config", required=True, help="the flow's configuration")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's tech, cell and SRAM LEFs)")
     parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
     args = parser.parse_args()
 
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lefs = args.lef or [os.path.join(platform, name) for name in (
-        "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef")]
+    lefs = args.lef or platform_lefs()
     checks = args.only.split(",") if args.only else CHECKS
     unknown = [name for name in checks if name not in CHECKS]
     if unknown:
@@ -347,7 +395,7 @@ def main():
     for name in checks:
         try:
             getattr(checker, "check_" + name)()
-        except (KeyError, ValueError, TypeError) as error:
+        except (KeyError, ValueError, TypeError, OSError) as error:
             checker.report(name, False, "could not run: %s" % error)
     print("%s: %d failures" % ("FAIL" if checker.failures else "PASS", checker.failures))
     return 1 if checker.failures else 0

@@ -6,8 +6,11 @@ channel blockages. floorplan_pin_moved.def moves hist_data[63] from the east end
 the FFT stream, and floorplan_die_moved.def widens the die by one placement site; the check must refuse
 both. With --lef, the abstract of the same build is cut to those pins as pin_order_abstract.lef, the
 views' pin order case, with abstract_reordered.lef (its pins and shapes in reverse order) and
-abstract_pin_moved.lef (trace_data[95] one M5 track east) for the abstract comparison. Usage:
+abstract_pin_moved.lef (trace_data[95] one M5 track east) for the abstract comparison. With
+--rows32-place, the derivative's placed DEF is cut in the same way to rows32_corners_good.def, and
+rows32_corners_open.def is that without the blockages of the two corners beside its SRAM row. Usage:
 make_floorplan_cases.py build/flow/floorplan/tignish_spe.def [--lef build/flow/views/tignish_spe.lef]
+  [--rows32-place build/rows32/flow/place/tignish_spe.def]
 """
 
 import argparse
@@ -26,7 +29,7 @@ def section(text, name):
     return match.group(1)
 
 
-def reduce(text):
+def reduce(text, srams=6):
     header = re.search(r"^VERSION.*?^DIEAREA[^\n]*\n", text, re.S | re.M).group(0)
     rows = re.findall(r"^ROW [^\n]*\n", text, re.M)
     macros = [line for line in section(text, "COMPONENTS").split(";\n") if "fakeram7_256x256" in line]
@@ -36,11 +39,11 @@ def reduce(text):
         if match and match.group(1) in PINS:
             pins[match.group(1)] = block.rstrip() + " ;\n"
     missing = sorted(set(PINS) - set(pins))
-    if missing or len(macros) != 6:
+    if missing or len(macros) != srams:
         raise ValueError("the DEF lacks pins %s or has %d SRAMs" % (missing, len(macros)))
     blockages = section(text, "BLOCKAGES")
     out = header + rows[0] + rows[-1] + "\n"
-    out += "COMPONENTS 6 ;\n" + "".join(sorted(line.strip("\n") + " ;\n" for line in macros)) + "END COMPONENTS\n\n"
+    out += "COMPONENTS %d ;\n" % srams + "".join(sorted(line.strip("\n") + " ;\n" for line in macros)) + "END COMPONENTS\n\n"
     out += "PINS %d ;\n" % len(pins) + "".join(pins[name] for name in sorted(pins)) + "END PINS\n\n"
     out += "BLOCKAGES %d ;\n" % blockages.count(";") + blockages + "END BLOCKAGES\n\nEND DESIGN\n"
     return out
@@ -77,10 +80,24 @@ def move_lef_pin(text, pin, step_um):
     return text.replace(block, re.sub(r"(RECT\s+)([-0-9. ]+?)\s*;", shift, block))
 
 
+def open_corners(text):
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) \d+ \S+ DO (\d+) BY \d+ STEP (\d+)", text, re.M)
+    west = int(rows[0][0])
+    east = west + int(rows[0][1]) * int(rows[0][2])
+    blockages = section(text, "BLOCKAGES")
+    kept = [line for line in blockages.splitlines(True)
+            if not re.search(r"RECT \( %d \d+ \)|\( %d \d+ \) ;" % (west, east), line)]
+    if len(kept) != len(blockages.splitlines()) - 2:
+        raise ValueError("the derivative's DEF does not have two corner blockages")
+    return text.replace("BLOCKAGES %d ;\n" % blockages.count(";") + blockages,
+                        "BLOCKAGES %d ;\n" % len(kept) + "".join(kept))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef")
+    parser.add_argument("--rows32-place")
     arguments = parser.parse_args()
     text = open(arguments.def_file).read()
     good = reduce(text)
@@ -97,6 +114,11 @@ def main():
         abstract = reduce_lef(open(arguments.lef).read())
         for name, content in (("pin_order_abstract.lef", abstract), ("abstract_reordered.lef", reorder_lef(abstract)),
                               ("abstract_pin_moved.lef", move_lef_pin(abstract, "trace_data[95]", 0.048))):
+            with open(os.path.join(HERE, name), "w") as handle:
+                handle.write(content)
+    if arguments.rows32_place:
+        derivative = reduce(open(arguments.rows32_place).read(), srams=4)
+        for name, content in (("rows32_corners_good.def", derivative), ("rows32_corners_open.def", open_corners(derivative))):
             with open(os.path.join(HERE, name), "w") as handle:
                 handle.write(content)
 
