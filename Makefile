@@ -76,7 +76,7 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 include tools/flow.mk
 
 .PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check driver-check routed-image views \
-  lef-compare \
+  spare-table lef-compare \
   signoff-timing signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
   ci model-test function eco-function grade-function floorplan-cases views-cases driver-cases grade-cases
 all: final
@@ -257,8 +257,14 @@ clock-check: $(FINAL_DEF)
 	$(run_clock_check)
 
 cell-check: $(FINAL_DEF)
-	$(PYTHON) scripts/check_cells.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	$(PYTHON) scripts/check_cells.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) \
 	  --slvt-max-pct 25 --utilisation-pct 54 --utilisation-tolerance 1
+
+# the spare cells of a layout whose settings plan them, for a metal-only fix
+SPARE_TABLE := $(BUILD)/final/spare_table.tsv
+
+spare-table: $(FINAL_DEF)
+	$(PYTHON) scripts/spare_table.py --def $(FINAL_DEF) --config $(FLOW_CONFIG) --out $(SPARE_TABLE)
 
 pin-check: $(FINAL_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) \
@@ -465,6 +471,7 @@ function:
 
 floorplan-cases:
 	$(PYTHON) tests/cases/run_floorplan_cases.py
+	$(PYTHON) tests/cases/run_spare_cases.py
 
 views-cases:
 	$(PYTHON) tests/cases/run_views_cases.py
@@ -486,8 +493,11 @@ early: $(GPLACE_DEF)
 	@test -f $(SIGNOFF_CONFIG) || { echo "early: $(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(GPLACE_DEF)
 
+# SPARES_UNUSED=1 makes a used spare a failure, for a layout whose spares must all be unused
+SPARE_STATE := $(if $(SPARES_UNUSED),--spares-unused)
+
 fpcheck: $(PLACE_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) $(SPARE_STATE)
 
 PLACED_IMAGE := doc/images/$(if $(ROWS32_STAGE),rows32_placed,placed).png
 

@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
 SOUTH = [
     ("FFT stream", ["fft_"]),
     ("core clock and reset", ["clk_core", "rst_core_n"]),
@@ -21,7 +24,7 @@ NORTH = [
 SRAM_MASTER = "fakeram7_256x256"
 SITE_WIDTH = 0.054
 OFF = ("", "0", "false", "no", "off")
-CHECKS = ["utilisation", "outline", "macros", "keepouts", "pins", "layers", "chains"]
+CHECKS = ["utilisation", "outline", "macros", "keepouts", "pins", "layers", "chains", "spares"]
 
 
 def read_config(path, settings=None):
@@ -144,11 +147,13 @@ class Def:
 
 
 class Checker:
-    def __init__(self, layout, config, sizes, floorplan):
+    def __init__(self, layout, config, sizes, floorplan, lefs=(), spares_unused=False):
         self.layout = layout
         self.config = config
         self.sizes = sizes
         self.floorplan = floorplan
+        self.lefs = lefs
+        self.spares_unused = spares_unused
         self.sram_row = sram_row(config)
         self.failures = 0
 
@@ -373,6 +378,162 @@ class Checker:
         missing = len(flops - on_chains)
         self.report("chains", missing == 0, "%d of %d scan flops on a chain" % (len(on_chains), len(flops)))
 
+    def check_spares(self):
+        layout = self.layout
+        found = {name: component[0] for name, component in layout.components.items() if spares.is_spare(name)}
+        plan = spares.read_plan(self.config)
+        if plan is None:
+            self.report("spares", not found, "%d spare_* cells, and the settings plan none%s" % (
+                len(found), (": " + spares.listed(sorted(found))) if found else ""))
+            return
+
+        # count, names, kinds and masters
+        audit = spares.Audit(plan, found)
+        planned = plan.groups * plan.group_size
+        self.report("spares", len(found) == planned, "%d spare cells, %d planned in %d x %d groups of %d" % (
+            len(found), planned, plan.columns, plan.rows, plan.group_size))
+        self.report("spares", not audit.malformed, "%d spare_* cells named otherwise than "
+                    "spare_<column>_<row>_<kind>_<n>%s" % (len(audit.malformed), self.names(audit.malformed)))
+        self.report("spares", not audit.unplanned, "%d spares of a kind that the plan does not have%s" % (
+            len(audit.unplanned), self.names("%s (%s)" % item for item in audit.unplanned)))
+        self.report("spares", not audit.off_grid, "%d spares of a tile off the %d x %d grid%s" % (
+            len(audit.off_grid), plan.columns, plan.rows, self.names(audit.off_grid)))
+        self.report("spares", not audit.group_faults, "%d of %d groups with exactly their %d planned cells%s" % (
+            plan.groups - len(audit.bad_groups), plan.groups, plan.group_size, self.names(audit.group_faults)))
+        self.report("spares", not audit.wrong_master, "%d spares on another master than the plan's%s" % (
+            len(audit.wrong_master), self.names("%s %s (%s)" % item for item in audit.wrong_master)))
+
+        # tiles, band and keep-outs
+        core = self.core(layout)
+        boxes = self.macro_boxes(layout)
+        if not boxes:
+            raise ValueError("the DEF has no SRAMs above the logic band")
+        halo = float(self.setting("SRAM_HALO_UM"))
+        band = (core[0], core[1], core[2], min(box[1] for box in boxes.values()) - halo)
+        tile_width = (band[2] - band[0]) / plan.columns
+        tile_height = (band[3] - band[1]) / plan.rows
+        keepouts = [("the halo of " + name, (x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+                    for name, (x0, y0, x1, y1, _, _) in boxes.items()]
+        mouth = float(self.setting("SRAM_MOUTH_UM"))
+        row = [name for name, _ in self.sram_row]
+        for west, east in zip(row[0::2], row[1::2]):
+            if west in boxes and east in boxes:
+                keepouts.append(("the channel %s to %s" % (west, east), (
+                    boxes[west][2], min(boxes[west][1], boxes[east][1]) - mouth, boxes[east][0], core[3])))
+        keepouts += [("a placement blockage", box) for _, box in layout.blockages]
+        unplaced, off_tile, off_band, blocked = [], [], [], []
+        centres = {}
+        for name, (column, row_index, kind) in sorted(audit.tiles.items(), key=lambda item: spares.sort_key(item[0])):
+            master, status, x, y, _ = layout.components[name]
+            if x is None or status not in ("PLACED", "FIXED", "FIRM"):
+                unplaced.append(name)
+                continue
+            width, height = self.sizes[master]
+            centre = (x + width / 2, y + height / 2)
+            centres[name] = centre
+            tile = (band[0] + column * tile_width, band[1] + row_index * tile_height,
+                    band[0] + (column + 1) * tile_width, band[1] + (row_index + 1) * tile_height)
+            if not (tile[0] - 1.0 <= centre[0] <= tile[2] + 1.0 and tile[1] - 1.0 <= centre[1] <= tile[3] + 1.0):
+                off_tile.append("%s at (%.3f, %.3f) in tile %d,%d" % (
+                    name, centre[0], centre[1], int((centre[0] - band[0]) // tile_width),
+                    int((centre[1] - band[1]) // tile_height)))
+            if not (x >= band[0] - 1e-3 and y >= band[1] - 1e-3 and x + width <= band[2] + 1e-3
+                    and y + height <= band[3] + 1e-3):
+                off_band.append("%s at (%.3f, %.3f)" % (name, x, y))
+            for label, box in keepouts:
+                if x < box[2] - 1e-3 and x + width > box[0] + 1e-3 and y < box[3] - 1e-3 and y + height > box[1] + 1e-3:
+                    blocked.append("%s over %s" % (name, label))
+                    break
+        self.report("spares", not unplaced, "%d of %d spares placed%s" % (
+            len(centres), len(audit.tiles), self.names(unplaced)))
+        self.report("spares", not off_tile, "%d spares with their centre in their own tile of %.3f x %.3f um "
+                    "(1.0 um allowance)%s" % (len(centres) - len(off_tile), tile_width, tile_height, self.names(off_tile)))
+        self.report("spares", not off_band, "%d spares inside the logic band, x %.3f to %.3f and y %.3f to %.3f um%s" % (
+            len(centres) - len(off_band), band[0], band[2], band[1], band[3], self.names(off_band)))
+        self.report("spares", not blocked, "%d spares over an SRAM halo, a channel or a placement blockage%s" % (
+            len(blocked), self.names(blocked)))
+
+        # tie nets and the unused state
+        connectivity = spares.Connectivity(layout, spares.read_lef_pins(self.lefs))
+        groups = sorted({(column, row_index) for column, row_index, _ in audit.tiles.values()})
+        untied = []
+        for column, row_index in groups:
+            net = spares.tie_net(column, row_index)
+            drivers = connectivity.drivers(net) if net in layout.nets else []
+            tie_cell = "spare_%d_%d_%s_0" % (column, row_index, plan.tie_kind)
+            if drivers != [(tie_cell, "L")]:
+                untied.append("%s driven by %s" % (net, " ".join("%s/%s" % member for member in drivers) or "nothing"))
+        self.report("spares", not untied, "%d of %d groups with their tie net spare_<column>_<row>_low driven by "
+                    "their %s alone%s" % (len(groups) - len(untied), len(groups), plan.tie_kind, self.names(untied)))
+        faults, used = [], []
+        for name, (column, row_index, kind) in sorted(audit.tiles.items(), key=lambda item: spares.sort_key(item[0])):
+            state = spares.spare_state(connectivity, plan, name, column, row_index, kind)
+            faults += ["%s %s" % (name, fault) for fault in state.faults]
+            if state.used:
+                used.append("%s (%s)" % (name, ", ".join(state.used)))
+        self.report("spares", not faults, "%d faults of spare pins: no input open, every flip-flop clocked, on the "
+                    "scan_en tree and on a scan chain%s" % (len(faults), self.names(faults)))
+        text = "%d of %d spares used%s" % (len(used), len(audit.tiles), self.names(used, 20))
+        if self.spares_unused:
+            self.report("spares", not used, text + ", and every spare must be unused")
+        else:
+            self.note("spares", text)
+
+        # reach from the logic to the nearest spare of each kind
+        points = {kind: [] for kind in plan.kinds}
+        for name, (column, row_index, kind) in audit.tiles.items():
+            if name in centres:
+                points[kind].append(centres[name] + (name,))
+        nearest = {kind: spares.Nearest(kind_points) for kind, kind_points in points.items()}
+        farthest = {kind: {True: (-1.0, None), False: (-1.0, None)} for kind in plan.kinds}
+        counts = {True: 0, False: 0}
+        for name, (master, status, x, y, _) in layout.components.items():
+            if spares.is_spare(name) or not spares.STANDARD.search(master) or spares.PHYSICAL.match(master) or x is None:
+                continue
+            width, height = self.sizes[master]
+            centre_x, centre_y = x + width / 2, y + height / 2
+            inside = band[0] <= centre_x <= band[2] and band[1] <= centre_y <= band[3]
+            counts[inside] += 1
+            for kind, index in nearest.items():
+                hit = index.query(centre_x, centre_y)
+                if hit and hit[0] > farthest[kind][inside][0]:
+                    farthest[kind][inside] = (hit[0], name)
+        outside_bound = plan.reach_outside_um
+        self.note("spares", "reach from %d logic cells in the band, and %d outside it%s" % (
+            counts[True], counts[False], ", which are counted but not held to a bound" if outside_bound is None else ""))
+        if not counts[True]:
+            self.report("spares", False, "no logic cells in the band to measure the reach from")
+        for kind in plan.kinds:
+            if not points[kind]:
+                self.report("spares", False, "reach of %s: no placed spare of that kind" % kind)
+                continue
+            distance, cell = farthest[kind][True]
+            outside, outside_cell = farthest[kind][False]
+            self.report("spares", distance <= plan.reach_um, "reach of %s %.1f um at most (%g um), at %s%s" % (
+                kind, distance, plan.reach_um, cell, "; %.1f um outside the band, at %s" % (outside, outside_cell)
+                if outside_cell and outside_bound is None else ""))
+            if outside_cell and outside_bound is not None:
+                self.report("spares", outside <= outside_bound, "reach of %s outside the band %.1f um at most (%g um), "
+                            "at %s" % (kind, outside, outside_bound, outside_cell))
+
+        # utilisation with and without the spares
+        area = spare_area = 0.0
+        for name, (master, _, _, _, _) in layout.components.items():
+            if re.match(r"(FILLER|DECAP)", master):
+                continue
+            width, height = self.sizes[master]
+            area += width * height
+            if spares.is_spare(name):
+                spare_area += width * height
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        self.note("spares", "utilisation %.2f %% of the core with the spares, %.2f %% without; %d spares of %.1f um2" % (
+            100.0 * area / core_area, 100.0 * (area - spare_area) / core_area, len(found), spare_area))
+
+    @staticmethod
+    def names(items, limit=5):
+        items = list(items)
+        return (": " + spares.listed(items, limit)) if items else ""
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -381,6 +542,8 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's configuration")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's tech, cell and SRAM LEFs)")
     parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
+    parser.add_argument("--spares-unused", action="store_true",
+                        help="fail on a used spare, for a layout whose spares must all be unused")
     args = parser.parse_args()
 
     lefs = args.lef or platform_lefs()
@@ -391,7 +554,7 @@ def main():
 
     layout = Def(args.layout)
     floorplan = Def(args.floorplan_def) if args.floorplan_def else layout
-    checker = Checker(layout, read_config(args.config), read_lef_sizes(lefs), floorplan)
+    checker = Checker(layout, read_config(args.config), read_lef_sizes(lefs), floorplan, lefs, args.spares_unused)
     for name in checks:
         try:
             getattr(checker, "check_" + name)()

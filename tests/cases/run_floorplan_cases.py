@@ -17,7 +17,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
-CHECKS = "outline,macros,keepouts,pins,layers"
+CHECKS = "outline,macros,keepouts,pins,layers,spares"
 
 
 def run(case, config="config.mk"):
