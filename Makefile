@@ -552,7 +552,7 @@ fpcheck: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) $(SPARE_STATE)
 
 fpcheck-final: $(FINAL_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG)
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) $(SPARE_STATE)
 
 PLACED_IMAGE := doc/images/$(if $(ROWS32_STAGE),rows32_placed,$(if $(BASE_STAGE),base_placed,placed)).png
 
@@ -821,8 +821,9 @@ $(BASE)/design.json: $(ECO)/design.json
 	mkdir -p $(BASE)
 	sed 's#"flow/config.mk"#"flow/base.mk"#' $< > $@
 
-# the base's own make: the stage chain from version 2's synthesis, on the 64-row outline
-BASE_MAKE = $(MAKE) --no-print-directory BASE_STAGE=1 BUILD=$(BASE)/flow DESIGN_JSON=$(BASE)/design.json
+# the base's own make: the stage chain from version 2's synthesis, on the 64-row outline; its RTL and benches are
+# version 2's patched copy, and sign-off reads the base's own design description
+BASE_MAKE = $(MAKE) --no-print-directory BASE_STAGE=1 SPARES_UNUSED=1 BUILD=$(BASE)/flow DESIGN_JSON=$(ECO_SRC)/design.json
 
 base-synth: $(BASE)/design.json
 	$(ECO_MAKE) synth
@@ -849,7 +850,16 @@ base-fpcheck: base-synth
 	$(BASE_MAKE) fpcheck
 
 # the metal-only trial on the base's routed database, with a sign-off configuration of its own
-TRIAL_MAKE = $(MAKE) --no-print-directory BASE_STAGE=1 TRIAL_STAGE=1 BUILD=$(BASE)/trial DESIGN_JSON=$(BASE)/design.json
+TRIAL_MAKE = $(MAKE) --no-print-directory BASE_STAGE=1 TRIAL_STAGE=1 BUILD=$(BASE)/trial DESIGN_JSON=$(ECO_SRC)/design.json
 
 trial: base
 	$(TRIAL_MAKE) final
+
+# the trial is judged on equivalence with the base's synthesis, its frozen base layers, timing, layout and decks,
+# and the project's clock check and scan shift; its function is the base's, which the base's sign-off runs
+TRIAL_SIGNOFF := build/signoff/tignish_spe_base_trial
+
+trial-signoff: trial
+	signoff run signoff/tignish_spe_base_trial.toml --only logic,timing,layout,decks --out $(TRIAL_SIGNOFF) -j 8
+	$(TRIAL_MAKE) clock-check
+	$(TRIAL_MAKE) scan-sim

@@ -77,8 +77,9 @@ set channel [open $::env(SPARE_CHANGES)]
 while {[gets $channel line] >= 0} {
   set line [string trim [regsub {#.*$} $line ""]]
   if {$line eq ""} continue
-  if {[llength $line] != 2} { error "spare_eco: bad line '$line'" }
-  lassign $line pin target
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 2} { error "spare_eco: bad line '$line'" }
+  lassign $fields pin target
   set iterm [find_pin $pin]
   set net [target_net $target]
   set inst_name [[$iterm getInst] getName]
