@@ -813,7 +813,8 @@ grade-analysis-final: $(GRADE_FINAL_SPEF) flow/grade_analysis.tcl scripts/grade_
 # release 1.4, the base: version 2's synthesis laid out again on the 64-row outline with release 1.1's pins and
 # spare cells (flow/base.mk); its design description is version 2's with the base's flow configuration
 
-.PHONY: base base-src base-place base-views base-ci-flow base-equiv base-early base-fpcheck trial trial-signoff
+.PHONY: base base-src base-place base-views base-ci-flow base-equiv base-early base-fpcheck base-reset-sim base-scan-sim \
+  trial trial-signoff
 
 base-src: $(BASE)/design.json
 
@@ -848,6 +849,13 @@ base-early: base-synth
 
 base-fpcheck: base-synth
 	$(BASE_MAKE) fpcheck
+
+# CI's simulation of a layout netlist: the base's, placed
+base-reset-sim: base-synth
+	$(BASE_MAKE) reset-sim
+
+base-scan-sim: base-synth
+	$(BASE_MAKE) scan-sim
 
 # the metal-only trial on the base's routed database, with a sign-off configuration of its own
 TRIAL_MAKE = $(MAKE) --no-print-directory BASE_STAGE=1 TRIAL_STAGE=1 BUILD=$(BASE)/trial DESIGN_JSON=$(ECO_SRC)/design.json
