@@ -91,7 +91,7 @@ include tools/flow.mk
 
 .PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check driver-check routed-image views \
   signoff-timing signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
-  ci model-test function eco-function grade-function floorplan-cases views-cases driver-cases grade-cases
+  ci model-test function eco-function grade-function floorplan-cases views-cases driver-cases leakage-cases grade-cases
 all: final
 
 # content stamps: a stage is redone when the sha256 of its inputs and settings changes, whatever the dates
@@ -520,6 +520,9 @@ grade-cases:
 driver-cases:
 	$(PYTHON) tests/cases/run_driver_cases.py $(ASAP7_LEFS)
 
+leakage-cases:
+	$(PYTHON) tests/cases/run_leakage_cases.py $(call asap7_liberty,TT,RVT)
+
 # CI: through global placement, then the flow's own checks
 ci-flow: $(GPLACE_DEF)
 	$(run_flow_checks)
@@ -750,31 +753,40 @@ compare-releases:
 	  $(addprefix grade/flow/,$(filter final/%,$(COMPARED_STAGES))) $(addprefix rows32/flow/,$(COMPARED_STAGES))
 
 # standard-cell leakage of every release's final netlist at SS and TT, each corner in a session of its own,
-# from the timer's default activity; the SRAM has one Liberty view, at TT, which the flow lists for every
+# from the timer's default activity, and beside it the state average, each cell's Liberty leakage without a
+# state summed over the same netlist; the SRAM has one Liberty view, at TT, which the flow lists for every
 # corner, so its leakage is given once, from that view, as an estimate
 LEAKAGE := build/leakage
 LEAKAGE_RELEASES := 1.0:build/flow:$(SHARED_SDC) 1.1:$(ECO)/flow:$(SHARED_SDC) 1.2:$(GRADE)/flow:$(GRADE_SDC) \
   1.3:$(ROWS32)/flow:$(SHARED_SDC) 1.4:$(BASE)/flow:$(SHARED_SDC)
 
 .PHONY: leakage
-leakage: flow/grade_analysis.tcl
+leakage: flow/grade_analysis.tcl scripts/leakage_average.py
+	@for release in $(LEAKAGE_RELEASES); do name=$${release%%:*}; rest=$${release#*:}; build=$${rest%%:*}; \
+	  test -f $$build/final/$(TOP).v || { echo "leakage: release $$name has no final netlist in $$build"; exit 1; }; \
+	done
 	@mkdir -p $(LEAKAGE); failed=0; pids=""; for release in $(LEAKAGE_RELEASES); do \
 	  name=$${release%%:*}; rest=$${release#*:}; build=$${rest%%:*}; sdc=$${rest#*:}; \
-	  test -f $$build/final/$(TOP).v || { echo "leakage: release $$name has no final netlist in $$build"; exit 1; }; \
 	  for corner in SS TT; do \
 	    STEP=power CORNER=$$corner OUT=$(LEAKAGE)/$$name/$$corner NETLIST=$$build/final/$(TOP).v \
 	      SPEF=$$build/final/$(TOP).spef SDC=$$sdc LIBERTY="$(call asap7_liberty,$${corner},$(GRADE_VT)) $(SRAM_LIBERTY)" \
 	      sta -no_init -no_splash -exit flow/grade_analysis.tcl > $(LEAKAGE)/$$name-$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    $(PYTHON) scripts/leakage_average.py --netlist $$build/final/$(TOP).v --skip fakeram7_256x256 \
+	      $(addprefix --liberty ,$(call asap7_liberty,$${corner},$(GRADE_VT))) \
+	      > $(LEAKAGE)/$$name-$$corner-average.log 2>&1 & pids="$$pids $$!"; \
 	  done; \
 	done; for pid in $$pids; do wait $$pid || failed=1; done; \
-	test $$failed -eq 0 || { tail -n 5 $(LEAKAGE)/*.log; echo "leakage: a power session failed"; exit 1; }
-	@printf '%-8s %-6s %18s %14s\n' release corner "standard cells uW" "SRAMs uW"
+	test $$failed -eq 0 || { tail -n 5 $(LEAKAGE)/*.log; echo "leakage: a power session or state-average sum failed"; exit 1; }
+	@printf '%-8s %-6s %20s %17s %10s\n' release corner "default activity uW" "state average uW" "SRAMs uW"
 	@for release in $(LEAKAGE_RELEASES); do name=$${release%%:*}; for corner in SS TT; do \
 	  awk -v name=$$name -v corner=$$corner '/^leakage standard cells/ {cells = $$4} /^leakage macro/ {macro = $$3} \
-	    END {if (cells == "") exit 1; printf "%-8s %-6s %18.2f %14s\n", name, corner, cells * 1e6, \
-	    corner == "TT" ? sprintf("%.1f", macro * 1e6) : "no view"}' $(LEAKAGE)/$$name/$$corner/power_summary.rpt \
-	    || { echo "leakage: no standard-cell figure for $$name at $$corner"; exit 1; }; \
-	done; done | tee $(LEAKAGE)/summary.txt
+	    /^leakage state average/ {average = $$4} \
+	    END {if (cells == "" || average == "") exit 1; printf "%-8s %-6s %20.2f %17.2f %10s\n", name, corner, \
+	    cells * 1e6, average, corner == "TT" ? sprintf("%.1f", macro * 1e6) : "no view"}' \
+	    $(LEAKAGE)/$$name/$$corner/power_summary.rpt $(LEAKAGE)/$$name-$$corner-average.log \
+	    || { echo "leakage: no standard-cell or state-average figure for $$name at $$corner" >&2; exit 1; }; \
+	done; done > $(LEAKAGE)/summary.txt
+	@cat $(LEAKAGE)/summary.txt
 
 # timing of a netlist at the grade's clock on sign-off's extraction: setup at SS and hold at FF by path class, and
 # leakage at TT, each corner in a session of its own

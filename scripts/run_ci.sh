@@ -16,6 +16,7 @@ steps=(
   "floorplan-cases"
   "views-cases"
   "driver-cases"
+  "leakage-cases"
   "grade-cases"
   "reset-sim"
   "scan-sim"
