@@ -273,15 +273,18 @@ exists for it, and the SS session's SRAM figure (the TT value again) is left out
      - 29.48
      - 515.6 (four)
 
-The default-activity figures come from ``make leakage`` on the builds of runs R21 (1.0 to 1.2, equal
-to the release builds) and R22 (1.3), recorded in run R23. The workload figures are the standard
-cells' part of sign-off's power in the release run R24, summed over its instance report, and for
-release 1.0 they equal the Power section's split of run R15. By the default-activity figures,
-standard-cell leakage at SS is 10.6 times that at TT in releases 1.0 and 1.1, 9.2 times in 1.2 and
-10.5 times in 1.3.
+``make leakage`` gives the default-activity and state-average figures. Its summary lists each release
+and corner with both figures and the SRAMs' estimate. It lists release 1.4 too, and fails until that
+release has a final netlist. The figures in the table were taken on the final netlists of the release
+run R24, and the default-activity figures equal those of runs R21 and R22, recorded in run R23. The
+release run of 1.4 is to take them again, with a row for 1.4. The workload figures are the standard cells' part of sign-off's power in the release
+run R24. ``scripts/power_split.py`` sums them over the instance report (``power/instances.tsv``) in
+each level's sign-off folder and prints them as ``leakage standard cells``. For release 1.0 they
+equal the Power section's split of run R15. By the default-activity figures, standard-cell leakage
+at SS is 10.6 times that at TT in releases 1.0 and 1.1, 9.2 times in 1.2 and 10.5 times in 1.3.
 
-The two TT figures use the same Liberty views and count the same cells. Both leave out the SRAMs,
-and tap, filler and decap cells have no leakage in these views. They differ in activity. A cell's
+The two TT figures use the same Liberty views and count the same cells. Both leave out the SRAMs and
+the tap, filler and decap cells, which have no Liberty view. They differ in activity. A cell's
 Liberty view gives its leakage for each state of its pins, and the timer weighs each state by the
 product of its pins' probabilities of being high. ``make leakage`` takes those probabilities from
 the timer's default, one half at every input port, carried through the logic, and sign-off takes
@@ -293,10 +296,11 @@ are high for less than 10% or for more than 90% of the time, so its weights cove
 and its figure is 21% to 27% higher.
 
 Both figures therefore count only part of each cell's leakage. The state average does not depend on
-activity. It is each cell's leakage as its Liberty view gives it without a state, which is the mean
-over its states, summed over the cells of run R24's instance report with the ASAP7 views at SS and
-TT. No make target computes it. The default activity gives 65% to 69% of it, and the workload 83% to
-84% at TT.
+activity. It is each cell's leakage as its Liberty view gives it without a state (the
+``leakage_power`` group without ``when`` that is related to ``VDD``), which in the ASAP7 views is the
+mean over its states. ``scripts/leakage_average.py`` sums it over the cells of a final netlist with
+the ASAP7 views at SS and TT and leaves out the SRAMs. It fails on a cell that is not in the views or
+has no such value. The default activity gives 65% to 69% of it, and the workload 83% to 84% at TT.
 
 The specification gives the chassis' leakage budget no figure and limits SLVT to 25% of the cells
 for it. The budget is judged on that share, which the cell check measures in every release. Releases

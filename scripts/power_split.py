@@ -2,7 +2,7 @@
 """Splits the sign-off power report's instances into SRAMs, registers, clock tree and other logic.
 
 Reads power/instances.tsv of a sign-off run (instance, cell, internal, switching and leakage power in
-watts) and prints each group's power in mW, and the leakage by threshold voltage.
+watts) and prints each group's power in mW, and the leakage by threshold voltage and of all standard cells.
 """
 
 import argparse
@@ -56,6 +56,8 @@ def main():
     print("%-12s %7d %12.3f %13.3f %11.4f %9.3f" % ("total", rows, *[value * 1e3 for value in totals]))
     for key in sorted(leakage_by_vt):
         print("leakage %s %.4f mW" % (key, leakage_by_vt[key] * 1e3))
+    standard = sum(value for key, value in leakage_by_vt.items() if key != "macro")
+    print("leakage standard cells %.2f uW" % (standard * 1e6))
     return 0
 
 
