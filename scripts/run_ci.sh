@@ -11,6 +11,7 @@ steps=(
   "floorplan-cases"
   "views-cases"
   "driver-cases"
+  "leakage-cases"
   "grade-cases"
   "base-ci-flow"
   "base-equiv"
