@@ -880,6 +880,6 @@ trial: base
 TRIAL_SIGNOFF := build/signoff/tignish_spe_base_trial
 
 trial-signoff: trial
-	signoff run signoff/tignish_spe_base_trial.toml --only logic,timing,layout,decks --out $(TRIAL_SIGNOFF) -j 8
+	signoff run signoff/tignish_spe_base_trial.toml --only logic,timing,layout,decks --out $(TRIAL_SIGNOFF) -j 6
 	$(TRIAL_MAKE) clock-check
 	$(TRIAL_MAKE) scan-sim

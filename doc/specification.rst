@@ -529,10 +529,13 @@ SRAM row no longer fits it.
 The macros' pins are on one edge, so mirroring the western macro makes both pin edges face the
 channel. Soft blockages keep the placer out of the channels, whose mouths carry the SRAM wiring. The
 logic band follows the acquisition spine from west to east: FFT inputs and the power and log lanes,
-the detectors under the state banks, the trace registers at the middle of the south edge, the
-histogram merge and update under the histogram pairs, and the drain at the south-east corner. The
+the detectors under and beside the state banks, the trace registers at the middle of the south edge,
+the histogram merge and update under the histogram pairs, and the drain at the south-east corner. The
 APB registers and crossings sit at the north side of the band, reached from the north pins on
-upper layers over the channels.
+upper layers over the channels. Global placement puts detector lane 0 under the state banks and
+spreads lane 1 between them and the east half of the band, in every 64-row layout so far. A region
+that held both lanes' registers under the state banks left their logic outside it and cost 128 ps of
+setup at placement (run R26), so the lanes are placed freely.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,8 @@ plusargs = ["+test=hist_saturation"]
 start = "build/eco/flow/final/tignish_spe.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# the fixed 64-row outline: a core of 255.096 x 170.640 um inside a 2.16 um margin, a die of 259.416 x 174.960 um
+# the fixed 64-row outline: a core of 255.096 x 170.640 um inside a 2.16 um margin, a die of 259.416 x 174.960 um,
+# 45,387.42 um2
 [[goal]]
 figure = "die_area_um2"
-max = 45387.4
+max = 45387.43

@@ -44,4 +44,4 @@ max = 0
 
 [[goal]]
 figure = "die_area_um2"
-max = 45387.4
+max = 45387.43
