@@ -324,7 +324,7 @@ $(ROUTED_IMAGE): $(FINAL_DEF) $(FINAL_GDS) flow/routed_image.py $(filter %/spare
 
 # the spare cells of a final layout, marked in its picture
 $(BUILD)/final/spares.txt: $(FINAL_DEF)
-	sed -n 's/^ *- \(spare_[^ ]*\) .*/\1/p' $< > $@
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[^ ]*\) .*/\1/p' $< > $@
 	@test -s $@ || { echo "spares: no spare cells in $<"; exit 1; }
 
 # hand-off views, from the final database and the constraints of each mode
@@ -365,8 +365,8 @@ ICG_WHEN := when : "(ENA) + (!ENA \* SE)";
 readback_liberty = $(foreach lib,$(call asap7_liberty,$(1),$(LAYOUT_VT)),$(if $(findstring _SEQ_,$(lib)),$(abspath \
   $(VIEWS))/work/liberty/$(notdir $(lib)),$(lib))) $(SRAM_LIBERTY)
 
-# views of the four releases: 1.0's in build/flow/views, the ECO's in build/eco/flow/views, the grade's in
-# build/grade/flow/views and the derivative's in build/rows32/flow/views
+# views of the five releases: 1.0's in build/flow/views, the ECO's in build/eco/flow/views, the grade's in
+# build/grade/flow/views, the derivative's in build/rows32/flow/views and the base's in build/base/flow/views
 views: $(VIEWS)/README $(if $(ECO_STAGE)$(GRADE_STAGE)$(ROWS32_STAGE)$(BASE_STAGE),,eco-views grade-views rows32-views base-views)
 
 eco-views: eco
@@ -847,8 +847,10 @@ base-place: base-synth
 base: base-synth
 	$(BASE_MAKE) final
 
-base-views: base
+# the base has release 1.1's footprint and pins, so its abstract must equal 1.1's
+base-views: base eco-views
 	$(BASE_MAKE) views
+	$(BASE_MAKE) lef-compare
 
 base-ci-flow: base-synth
 	$(BASE_MAKE) ci-flow
