@@ -63,7 +63,7 @@ run_equivalence = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in \
   && cd $(EQ_DIR) && $(PYTHON) $(abspath tools/eqcheck_inputs.py) --netlist $(abspath $(GPLACE_NETLIST)) \
     --out-netlist in/net.v --job job.yaml --top $(TOP) --remove scan_out --clock clk_core --clock pclk \
     --hold scan_en=0 $(addprefix --liberty ,$(EQ_LIBERTY)) --reference in/ref.v --hints in/stages --threads $(THREADS) \
-  && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log $(EQ_DIR)/ref.log; \
+  && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -n 5 $(EQ_DIR)/run.log $(EQ_DIR)/ref.log; \
   echo "eqcheck exit $$status"; test $$status -eq 0
 
 # simulation checks
