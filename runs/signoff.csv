@@ -13,6 +13,20 @@ tignish_spe,setup_slack_ns,0.023803
 tignish_spe,synth_cells,44750
 tignish_spe,timed_endpoints,35400
 tignish_spe,wire_length_um,508662
+tignish_spe_base,bench_cycles_per_frame,512
+tignish_spe_base,cell_area_um2,7596.66
+tignish_spe_base,core_area_um2,43529.6
+tignish_spe_base,die_area_um2,45387.4
+tignish_spe_base,excepted_endpoints,640
+tignish_spe_base,exceptions,15
+tignish_spe_base,hold_slack_ns,0.013535
+tignish_spe_base,max_delays_ns,10.904
+tignish_spe_base,period_ns,0.904
+tignish_spe_base,power_mw,67.4841
+tignish_spe_base,setup_slack_ns,0.025106
+tignish_spe_base,synth_cells,44901
+tignish_spe_base,timed_endpoints,35564
+tignish_spe_base,wire_length_um,512504
 tignish_spe_eco,bench_cycles_per_frame,512
 tignish_spe_eco,cell_area_um2,7511.12
 tignish_spe_eco,core_area_um2,43529.6
