@@ -7,7 +7,9 @@ integration needs beyond the ports and registers of the interface description. I
 2 of the block (release 1.1, ``ID`` 0x53504502). Figures are of release 1.1 (run R17) where a
 section says so, and of release 1.0 (run R15) elsewhere; the ECO changed none of the latter by more
 than their last digit. Release 1.2 is a faster speed grade of the same version and layout, for which
-only the clock changes (see Speed grade 1.2).
+only the clock changes (see Speed grade 1.2). Release 1.3 is the 32-row derivative on a smaller
+outline (see 32-row derivative 1.3), and release 1.4 is version 2 laid out again with spare cells on
+1.1's footprint and pins (see Base 1.4).
 
 Clocks and resets
 -----------------
@@ -272,13 +274,20 @@ exists for it, and the SS session's SRAM figure (the TT value again) is left out
      - 305.83
      - 29.48
      - 515.6 (four)
+   * - 1.4
+     - 226.48
+     - 21.42
+     - 26.32
+     - 329.46
+     - 31.46
+     - 773.4 (six)
 
 ``make leakage`` gives the default-activity and state-average figures. Its summary lists each release
-and corner with both figures and the SRAMs' estimate. It lists release 1.4 too, and fails until that
-release has a final netlist. The figures in the table were taken on the final netlists of the release
-run R24, and the default-activity figures equal those of runs R21 and R22, recorded in run R23. The
-release run of 1.4 is to take them again, with a row for 1.4. The workload figures are the standard cells' part of sign-off's power in the release
-run R24. ``scripts/power_split.py`` sums them over the instance report (``power/instances.tsv``) in
+and corner with both figures and the SRAMs' estimate. The figures in the table were taken on the
+final netlists of the release run R29, and for 1.0 to 1.3 they equal those of the release run R24;
+the default-activity figures equal those of runs R21 and R22, recorded in run R23. The workload
+figures are the standard cells' part of sign-off's power in the release run R24, and in R29 for
+1.4. ``scripts/power_split.py`` sums them over the instance report (``power/instances.tsv``) in
 each level's sign-off folder and prints them as ``leakage standard cells``. For release 1.0 they
 equal the Power section's split of run R15. By the default-activity figures, standard-cell leakage
 at SS is 10.6 times that at TT in releases 1.0 and 1.1, 9.2 times in 1.2 and 10.5 times in 1.3.
@@ -716,3 +725,123 @@ mW are the four SRAMs with the specification's 4 mW each added, against 67.26 mW
 clock tree takes 4.62 mW. The static IR drop is 0.99% (6.9 mV) on the worst rail, fed over all M9 pins
 as for the 64-row block. The SRAM figures are estimates, as for the 64-row block. Leakage at SS and TT
 is given in section Leakage.
+
+Base 1.4
+--------
+
+Release 1.4 is version 2 of the block laid out again from its own synthesis, the netlist of release
+1.1, on the same outline, with 1,280 spare cells for fixes that change metal and vias alone. Function,
+``ID`` (0x53504502), ports, port timing, clocks, resets, registers and modes are those of release
+1.1. Sign-off's frozen check finds its ports, pin shapes, pin order and outline equal to release
+1.1's final layout, and its LEF abstract equals 1.1's in size, origin, pins and pin shapes (``make
+lef-compare`` in the base's make, run R29). A chip can therefore place it where it placed 1.1.
+
+The cells, their places, the scan chains and the clock tree are new, so a chip that takes the base
+must redo what rests on them: its scan patterns, since every chain is longer and in another order,
+and its block-level timing, from the base's own views (``build/base/flow/views``).
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep their ports and clocks, and hold the 80 spare flip-flops among the functional
+registers (``build/base/sim/chains.txt``, traced by ``make scan-sim`` in the base's make):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - ``scan_in`` to ``scan_out``
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``clk_core``
+     - 524
+     - not inverting
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk_core``
+     - 523
+     - inverting
+   * - 15
+     - ``pclk``
+     - 183
+     - inverting
+
+That is 8,036 scan flip-flops, of which 76 spares on ``clk_core`` and 4 on ``pclk``. The longest chain
+takes 524 shift cycles, 5.24 us at 10 ns. Chains 8 and 15 end on a spare flip-flop
+(``spare_8_4_SDFHx1_0`` and ``spare_9_3_SDFHx1_0``). A spare loads 0 in capture, so a pattern set
+expects 0 in its bit until a fix takes it into use.
+
+Power
+~~~~~
+
+With the sustained workload at 904 ps and the typical corner, sign-off gives 67.48 mW against
+67.26 mW for release 1.1, and the static IR drop is 1.12% (7.8 mV) on the worst rail, fed over all M9
+pins. The split by ``scripts/power_split.py`` of the record run R28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+     - Release 1.1 (mW)
+   * - SRAMs, 4 mW each added
+     - 6
+     - 43.09
+     - 43.07
+   * - clock tree
+     - 453
+     - 5.43
+     - 5.21
+   * - registers
+     - 8,036
+     - 11.90
+     - 11.82
+   * - other logic
+     - 154,522
+     - 7.07
+     - 7.16
+
+The 80 spare flip-flops are clocked every cycle and take 0.10 mW, and the clock tree takes 0.22 mW
+more than 1.1's. The spare gates do not switch. Standard-cell leakage (section Leakage) is 226.48 uW
+at SS and 21.42 uW at TT with the timer's default activity, 5.0% and 5.5% above 1.1's. The spares'
+own share by the plan is 2.31 and 0.17 uW. The rest comes with the new layout's 303 more hold buffers
+and 69 more clock buffers.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in 80 groups of 16 cells on a grid of 16 columns and 5 rows over the logic band below
+the SRAM row, one group to each tile of 15.94 x 16.93 um: two ``INVx2``, a ``BUFx4``, two each of
+``NAND2x1``, ``NOR2x1`` and ``AOI22x1``, one each of ``AND2x2``, ``OR2x2``, ``OAI22x1`` and ``XOR2x1``, a scan
+flip-flop ``SDFHx1``, a ``TIELOx1`` that ties every input of the group and a ``TIEHIx1`` whose output is
+a spare 1. All are RVT. They add 144.6 um2 of cell area, so utilisation is 56.3% routed with them
+and 56.0% without. At the final database the nearest spare of each kind lies at most 22.4 um from any
+cell of the band and 103.7 um from any cell above it, in the channels or by the north pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Name
+   * - cell
+     - ``spare_<column>_<row>_<kind>_<n>``, column 0 to 15 west to east, row 0 to 4 south to north
+   * - tie net
+     - ``spare_<column>_<row>_low``, driven by the group's ``TIELOx1``
+   * - flip-flop output
+     - ``spare_<column>_<row>_chain``, the next register's scan input
+
+``doc/base_spare_cells.tsv`` lists every spare with its kind, instance, master, place and orientation,
+tile, tie net and tie cell, and for the flip-flops the clock leaf and the chain neighbours. It is
+written from the final database by ``scripts/spare_table.py`` (``make spare-table`` in the base's
+make). The flip-flops of tiles (8,2), (9,1), (9,2) and (9,3), among the APB registers, are on
+``pclk`` and the others on ``clk_core``.
+
+A fix is a change list for the metal-only stage (``flow/spare_eco.tcl``): each line connects a pin to a
+net, to another cell's pin's net or to a new net, and a spare input so connected leaves its tie net.
+The stage routes only the changed nets and stops if any cell moved, if a net is left without driver
+or loads, or on an antenna violation. Its sign-off holds the base layers, ports, pins, pin order and
+outline to the base (run R27 tried it with a repeater and a flip-flop). A spare far from the logic
+it serves costs about 35 ps a connection at SS in the band, so a fix suits ``pclk`` logic and
+``clk_core`` paths with 100 ps of slack or more; above the band only ``pclk`` fixes fit. A spare
+flip-flop that ends a chain must not become a synchroniser's first stage.

@@ -495,8 +495,8 @@ Versions
      - Difference
    * - 2
      - 0x53504502
-     - 1.1, 1.2
-     - as described on this page
+     - 1.1, 1.2, 1.4
+     - as described on this page; 1.4 is a new layout with spare cells, the same at the ports
    * - 2, 32 rows
      - 0x53504502
      - 1.3

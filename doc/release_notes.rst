@@ -36,10 +36,10 @@ runs (Runs, section Releases).
      - 72e2b29
      - R24
    * - 1.4
-     - in progress
-     -
-     -
-     -
+     - version 2, a new layout with spare cells on 1.1's footprint and pins
+     - 904 ps
+     - 9bc26b5
+     - R29
 
 Release 1.0
 -----------
@@ -173,4 +173,41 @@ is built or run.
 Release 1.4
 -----------
 
-Release 1.4 is in progress. It has no release commit or release run yet.
+Release 1.4, the base, is version 2 laid out again from its own synthesis, the netlist of release
+1.1, on the 64-row outline with 1.1's pins, and it carries 1,280 spare cells, so that a fix found
+later can be a change of metal and vias alone. It is commit 9bc26b5, and its release run is R29.
+
+The spare plan is the specification's Spare cells section: 80 groups of 16 cells on a 16 x 5 grid
+over the logic band, their inputs tied to one ``TIELOx1`` a group, spare scan flip-flops on the clock
+trees and chains from the start, and the nearest spare of each kind within 28.5 um of every cell of
+the band and 105 um of every cell above it. It was sized against release 1.1's change and reviewed
+before the first layout (run R25, design review rows R30 to R43). The insertion is a setting of the
+shared flow (``flow/base.mk``, sourced by the scan stitching hook), off for releases 1.0 to 1.3, and
+the base's own make (``BASE_STAGE=1 BUILD=build/base/flow``, as the ``base`` target calls it) runs the
+whole flow with it. The sign-off configuration ``signoff/tignish_spe_base.toml`` was committed before
+the first layout run, with ports, pins, pin order and outline frozen against 1.1's final database and
+the die at the fixed outline. The first layout and sign-off is run R26, and the record run R28.
+
+The metal-only stage (``flow/spare_eco.tcl``, ``make trial``) reads a change list and takes spares into
+use by routing alone. Its one trial, not released, put a spare buffer into a 99 um net and took a
+spare flip-flop into use beside ``u_apb.config_p[32]`` (run R27). Its own sign-off configuration held
+the base layers, ports, pins, pin order and outline to the base with nothing excepted, and
+equivalence, timing, layout, decks, the clock check and the scan shift passed.
+
+The shared stitching, clock check and scan check scripts changed for the base, so releases 1.0 to 1.3
+are rebuilt by them. After the change, and in the release run, their floorplan, placed and final DEF,
+final netlist and GDS were compared with those of the release run R24 and found equal apart from
+dates (``make compare-releases``, now with the derivative's files too).
+
+In a clean checkout of the release commit, ``make signoff RELEASE=1`` rebuilt releases 1.0 to 1.3,
+built the base (``make base``), and ran the whole ``signoff run signoff/tignish_spe_base.toml`` with the
+own checks of 1.1 and the floorplan check on the placed and final databases with every spare unused.
+Sign-off gave ``SIGNOFF PASS`` under the release bars for all five releases (30 checks for the base,
+among them its record against R28, its goals and its frozen ports, pins, pin order and outline
+against 1.1), and all 46 steps passed in 166 minutes. ``make views`` built and checked the views of all five, and the base's LEF abstract
+equals 1.1's. CI passed on another clean clone of the release commit (21 steps in 21 min 25 s, beside the release run).
+
+The placed and routed pictures are ``doc/images/base_placed.png`` and ``doc/images/base_routed.png``,
+with the spares marked, drawn by ``make image`` and ``make routed-image`` in the base's make. The
+spare table is ``doc/base_spare_cells.tsv``. The commits after the release change documents and run
+records, and nothing that is built or run.

@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is clk_core setup at SS in the ``func`` mode unless the
 row says otherwise. Placement rows use placement parasitics and ideal clocks. The records beside
-this table give the paths, the cause and the fix.
+this table, named by their titles, give the paths, the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ this table give the paths, the cause and the fix.
      - 
      - 
      - 6,259 (46,093 cells)
-     - ``r01_first_synthesis.rst``
+     - First synthesis and the histogram row count
    * - R02
      - before 85f2146
      - detailed placement
@@ -37,7 +37,7 @@ this table give the paths, the cause and the fix.
      - not run
      - not run
      - 
-     - ``r02_placement_timing.rst``
+     - Placed timing and the histogram write path
    * - R03
      - 85f2146
      - detailed placement
@@ -47,7 +47,7 @@ this table give the paths, the cause and the fix.
      - not run
      - not run
      - 6,136 at synthesis (45,024 cells)
-     - ``r02_placement_timing.rst``
+     - Placed timing and the histogram write path
    * - R04
      - dafef73
      - four-state simulation
@@ -57,7 +57,7 @@ this table give the paths, the cause and the fix.
      - 
      - 
      - 
-     - ``r04_four_state_restart.rst``
+     - Unknown quasi-peak state after a restart in four-state simulation
    * - R05
      - 637e28a
      - clock tree
@@ -67,7 +67,7 @@ this table give the paths, the cause and the fix.
      - 
      - 
      - 2,264 hold buffers (was 10,537)
-     - ``r05_clock_tree.rst``
+     - SRAM clock pins on the register tree
    * - R06
      - 637e28a
      - global route
@@ -77,7 +77,7 @@ this table give the paths, the cause and the fix.
      - 0 (was 2)
      - 
      - 
-     - ``r06_global_route.rst``
+     - Global route: SRAM pins off the tracks, overflow at the channel mouths
    * - R07a
      - before dafef73
      - whole sign-off, stopped in gate-level simulation
@@ -87,7 +87,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 
-     - ``r07_signoff_runs.rst``
+     - Whole sign-off runs
    * - R07b
      - 637e28a
      - whole sign-off, 27 checks pass
@@ -97,7 +97,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,565 (56.1%)
-     - ``r07_signoff_runs.rst``
+     - Whole sign-off runs
    * - R08
      - 637e28a
      - whole sign-off, SIGNOFF PASS
@@ -107,7 +107,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,565 (56.1%)
-     - ``r08_signoff_pass.rst``
+     - Whole sign-off run: SIGNOFF PASS
    * - R09
      - 1d3894b
      - ``make signoff`` from a clean checkout, SIGNOFF PASS
@@ -117,7 +117,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,565 (56.1%)
-     - ``r09_make_signoff_clean.rst``
+     - make signoff from a clean checkout
    * - R10
      - f775f97
      - review cases, rebuild to global route and the clock check
@@ -127,7 +127,7 @@ this table give the paths, the cause and the fix.
      - 0 (was 2)
      - 
      - 6,081 at synthesis (44,750 cells)
-     - ``r10_second_review.rst``
+     - Cases of the second review, the reload after a core reset, and the rebuild
    * - R11
      - f775f97
      - whole sign-off, SIGNOFF PASS
@@ -137,7 +137,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,507 (56.1%)
-     - ``r11_signoff_pass.rst``
+     - Whole sign-off run on the rebuild: SIGNOFF PASS
    * - R12
      - 2aa3d42
      - ``make signoff`` from a clean checkout, SIGNOFF PASS
@@ -147,7 +147,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,507 (56.1%)
-     - ``r12_make_signoff_clean.rst``
+     - make signoff from a clean checkout
    * - R13
      - 2912c6e
      - mutant check, default and seed 2 draws
@@ -157,7 +157,7 @@ this table give the paths, the cause and the fix.
      - 
      - 
      - 
-     - ``r13_mutant_survivors.rst``
+     - Mutant survivors of the second draw
    * - R14
      - cba01f6
      - fixed outline, whole sign-off with ``--release``, SIGNOFF PASS
@@ -167,7 +167,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,507 (56.1%)
-     - ``r14_fixed_outline_release.rst``
+     - fixed outline and the first release run
    * - R15
      - c2f58fe
      - release 1.0: ``make signoff RELEASE=1`` from a clean checkout, SIGNOFF PASS; views; CI
@@ -177,7 +177,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,507 (56.1%)
-     - ``r15_release_1_0.rst``
+     - release 1.0 from a clean checkout
    * - R16
      - 4886c1f
      - ECO stage on the 1.0 database and its whole sign-off with ``--record``, SIGNOFF PASS
@@ -187,7 +187,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,511 (56.1%)
-     - ``r16_eco_irq_flop.rst``
+     - ECO for release 1.1: irq from a flip-flop, ID version 2
    * - R17
      - cbb3310
      - release 1.1: ``make signoff RELEASE=1`` from a clean checkout, 1.0 and the ECO, SIGNOFF PASS
@@ -198,7 +198,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,511 (56.1%)
-     - ``r17_release_1_1.rst``
+     - release 1.1 from a clean checkout
    * - R18
      - see record
      - analysis of the 1.1 final database at 813.8 ps, no ECO
@@ -208,7 +208,7 @@ this table give the paths, the cause and the fix.
      - 
      - 
      - 7,511
-     - ``r18_grade_analysis.rst``
+     - Speed grade analysis: release 1.1 timed at 813.8 ps
    * - R19
      - b3eeac1
      - grade attempt 1: Vt swaps, most saving first; sign-off timing, frozen and goals
@@ -218,7 +218,7 @@ this table give the paths, the cause and the fix.
      - 
      - 
      - 7,511; 2.6% SLVT
-     - ``r19_grade_eco.rst``
+     - Speed grade ECO: Vt swaps on the 1.1 routed database
    * - R19
      - 1b47c51
      - grade attempt 2: leakage-aware swaps and SLVT recovery; whole sign-off with ``--record``,
@@ -229,7 +229,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,511; 1.7% SLVT
-     - ``r19_grade_eco.rst``
+     - Speed grade ECO: Vt swaps on the 1.1 routed database
    * - R20
      - 77fba66
      - release 1.2: ``make signoff RELEASE=1`` from a clean checkout, 1.0, the ECO and the grade,
@@ -240,7 +240,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 7,511; 1.7% SLVT
-     - ``r20_release_1_2.rst``
+     - Release 1.2: make signoff RELEASE=1 from a clean checkout
    * - R21
      - 09c5093, e5377c8
      - derivative: first synthesis and outline, the review's trial placement of the plan; 1.0 to 1.2
@@ -251,7 +251,7 @@ this table give the paths, the cause and the fix.
      - 
      - 
      - 5,521 (40,308 cells); 6,039 with scan twins
-     - ``r21_rows32_synthesis.rst``
+     - Derivative: first synthesis, outline, shared scripts and review
    * - R22
      - cb24610
      - derivative: floorplan to GDS and sign-off, every check but the record passes
@@ -261,7 +261,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 6,632; die 33,472 um2
-     - ``r22_rows32_layout.rst``
+     - Derivative: first layout and sign-off run
    * - R23
      - cb24610
      - derivative: record run, SIGNOFF PASS, figures written to ``signoff.csv``; views; leakage of
@@ -272,7 +272,7 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 6,632; die 33,472 um2
-     - ``r23_rows32_record.rst``
+     - Derivative: record run
    * - R24
      - 72e2b29
      - release 1.3: ``make signoff RELEASE=1`` from a clean checkout, 1.0, the ECO, the grade and the
@@ -284,7 +284,64 @@ this table give the paths, the cause and the fix.
      - 0
      - 0
      - 6,632; die 33,472 um2
-     - ``r24_release_1_3.rst``
+     - Release 1.3
+   * - R25
+     - 4fea43c
+     - the base's spare plan, sized against 1.1's change (119 cells as whole cones, about 18 as a
+       patch), and its review: 14 findings, design review R30 to R43
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - 144.6 of spares planned
+     - Base: spare-cell plan and its review
+   * - R26
+     - e85a746 to 2c912d0
+     - the base's first layout: stitching stopped on the spare flip-flops' open outputs (ODB-0440);
+       placement +34.6, a region holding both detector lanes under the state banks -93.2 (dropped);
+       global route +14.0 and hold +15.1; first sign-off run 28 checks passed, goal rounded and record
+       missing
+     - +25.1
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 7,597 (1,280 spares)
+     - Base: first layout and sign-off run
+   * - R27
+     - 71c8e6e
+     - metal-only trial on the base: a spare repeater and a spare flip-flop taken into use, 6 nets
+       rerouted on M1 to M7, base layers held, no cell added, removed, moved or resized
+     - +25.1
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 7,597
+     - Base: metal-only trial
+   * - R28
+     - 2c912d0
+     - record run of the base: SIGNOFF PASS, 29 checks, 14 figures recorded
+     - +25.1
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 7,597
+     - Base: record run
+   * - R29
+     - 9bc26b5
+     - release 1.4: ``make signoff RELEASE=1`` from a clean checkout, 1.0 to 1.3 and the base, SIGNOFF PASS
+       for all five, 0 of 46 steps failed; views of all five, the base's LEF equal to 1.1's; 1.0 to 1.3
+       equal to R24
+     - +25.1 (base)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 7,597; die 45,387 um2
+     - Release 1.4
 
 Releases
 --------
@@ -297,13 +354,16 @@ Releases
      - Run record
    * - 1.0
      - c2f58fe
-     - ``r15_release_1_0.rst``
+     - release 1.0 from a clean checkout
    * - 1.1
      - cbb3310
-     - ``r17_release_1_1.rst``
+     - release 1.1 from a clean checkout
    * - 1.2
      - 77fba66
-     - ``r20_release_1_2.rst``
+     - Release 1.2: make signoff RELEASE=1 from a clean checkout
    * - 1.3
      - 72e2b29
-     - ``r24_release_1_3.rst``
+     - Release 1.3
+   * - 1.4
+     - 9bc26b5
+     - Release 1.4

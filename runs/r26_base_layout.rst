@@ -5,6 +5,16 @@ The base's first layout ran from version 2's synthesis with the shared scripts a
 (8 threads), after the plan's review (run R25) and with its sign-off configuration committed. The
 spares are inserted in the stitching hook after global placement.
 
+Released designs
+----------------
+
+The spare insertion hangs on the shared stitching script, which now defines its placement helper
+ahead of the hook, so releases 1.0 to 1.3 were placed again from global placement on (``make grade
+rows32`` in the working build, 8 threads). ``make compare-releases`` against the release run R24
+found their floorplan, placed and final DEF, final netlist and GDS equal apart from dates, 0 of 16
+files different, the derivative's five files included. No later change touched a script or setting
+that builds those releases; the release run R29 compares them again.
+
 Insertion and placement
 -----------------------
 
