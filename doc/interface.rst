@@ -337,6 +337,26 @@ reset synchroniser still holds it after ``presetn`` rises, ``pready`` is low and
 
 A write to a read-only register or field is ignored without an error.
 
+Status events
+~~~~~~~~~~~~~
+
+``START_ERROR``, ``HIST_OVERRUN`` and ``DRAIN_DONE`` arise in ``clk_core`` and reach the register
+block by a four-phase handshake, one for each kind. The request crosses to ``pclk`` through a
+two-flop synchroniser, the bit is set and ``START_ERRORS`` counts one at the next ``pclk`` edge, and
+the acknowledge returns through a two-flop synchroniser in ``clk_core``. The handshake then waits
+for the request and the acknowledge to fall the same way.
+
+While a handshake is open, a second event of its kind is not counted. It is merged into the request
+while the request is up, and dropped while the acknowledge is up, which has the same effect, since
+the bit is already set. The handshake is open from the ``clk_core`` edge that raises the request up
+to the third ``clk_core`` edge after the sixth ``pclk`` edge after it, counting only edges strictly
+later. An event whose request rises at that edge or later is counted on its own. With ``pclk`` at
+10 ns and ``clk_core`` at 904 ps the window is 58 to 69 ``clk_core`` cycles (52.4 to 62.4 ns),
+depending on the phase of the two clocks, so two events 57 or fewer cycles apart are always counted
+once and two 69 or more cycles apart always twice. A start error's request rises two ``clk_core``
+edges after the edge that samples ``fft_start``, so the same spacings apply to the two ``fft_start``
+cycles.
+
 Interrupt
 ~~~~~~~~~
 
@@ -370,8 +390,8 @@ Requests that meet
      - ignored, ``pslverr`` = 1
    * - ``STATUS`` write-1-to-clear in the same cycle as a new event of that bit
      - the event wins and the bit stays 1
-   * - two events of one kind within one handshake (about 40 ns)
-     - merged into one event; ``START_ERRORS`` counts events received
+   * - two events of one kind while the first one's handshake is open (see Status events)
+     - counted as one event; ``START_ERRORS`` counts one
    * - commit across a core reset
      - held; it loads at once after the core leaves reset and serves as the reload. If the register
        block had already seen the acknowledge, a reload follows it (see Resets inside a commit)
@@ -380,7 +400,7 @@ Requests that meet
        reset's end until the reload is done, and ``fft_start`` is ignored until then. Configuration
        writes during the reset are performed and carried by the reload. A reload is not sent while
        the registers hold values that a commit would refuse. ``CONFIG_ERROR`` is then set once, and
-       the reload follows as soon as the values are valid, or a valid commit serves instead
+       the reload follows as soon as the values are valid (see Reload of refused values)
    * - core reset while the register block is in reset, or a register block reset before the
        reload has loaded
      - no reload comes; the engine runs on its defaults, which the registers then hold too
@@ -461,6 +481,22 @@ every phase the registers read their reset values after the reset, ``COMMIT_BUSY
 ``presetn`` rises waits with ``pready`` low until the reset synchroniser releases the register block
 (see APB responses), and then completes. A new
 commit written after the reset starts its request only once the core's old acknowledge has fallen.
+
+Reload of refused values
+------------------------
+
+A core reset with no commit in flight owes the engine a reload of the register values. While the
+registers hold values that a commit would refuse (``TRACE_FRAMES`` of 0, or ``HIST_FRAMES`` below
+the shortest window), the reload is not sent and ``CONFIG_ERROR`` is set once. ``COMMIT_BUSY`` reads
+0 in this time, configuration writes are performed, and a ``CTRL.COMMIT`` write is refused as for
+any commit of such values, with ``pslverr`` = 1 and ``CONFIG_ERROR`` set again.
+
+The configuration write that makes the values valid starts the reload. ``COMMIT_BUSY`` reads 1 from
+the next ``pclk`` cycle until the reload has loaded, so a commit can never take the reload's place.
+A ``CTRL.COMMIT`` write in that time gets ``pslverr`` = 1 and is ignored, whatever its
+``QP_RESTART`` and ``RESYNC`` bits. The reload carries the register values with a quasi-peak
+restart. A driver that wants a resync or a commit of its own after a core reset first makes the
+values valid, waits for ``COMMIT_BUSY`` to read 0, and then writes ``CTRL``.
 
 Resets
 ------

@@ -412,8 +412,10 @@ Two cases end the wait without a reload, and the engine then runs on the default
 in reset as the core leaves reset, and a register block reset before the reload has loaded. Its
 registers then hold the same defaults as the shadow registers. If the register values would be
 refused as a commit (``TRACE_FRAMES`` of 0, a window below the shortest), no reload is sent,
-``CONFIG_ERROR`` is set once, and the reload follows as soon as the values are valid. A valid commit
-written meanwhile serves as well.
+``CONFIG_ERROR`` is set once, and the reload follows as soon as the values are valid. A commit can't
+stand in for it, since it is refused while the values are, and from the write that makes them valid
+the reload is in flight and a commit gets ``pslverr`` (Tignish-SPE interface, section Reload of
+refused values).
 
 An APB reset alone returns the registers to their defaults, and the engine keeps running on its
 shadow copy. A commit waiting for its frame is withdrawn: its request falls one ``pclk`` cycle before
@@ -439,7 +441,8 @@ Crossings
      - held stable from request to acknowledge, qualified by the synchronised request
    * - status events (start error, overrun, drain done)
      - clk_core to pclk
-     - one four-phase handshake each
+     - one four-phase handshake each, which takes in a second event of its kind while open (Tignish-SPE
+       interface, section Status events)
    * - core in reset, engine locked, waiting for a reload
      - clk_core to pclk
      - two-flop synchronisers
@@ -615,6 +618,95 @@ rather than on a tree of their own, so that the SRAMs and the registers around t
 together and hold into the SRAMs needs few buffers. Clock wires are estimated on M5, where they are
 routed. Each region's clock gate sits near its registers and is balanced with the ungated branches.
 Skew at the port registers stays within 30 ps, the specification's limit at ASAP7.
+
+Repair margins
+--------------
+
+The flow repairs setup at SS with a margin of 0 and hold at FF with a margin of 15 ps, after the
+clock tree and again after global routing, its last repair. Both margins follow from how far the
+flow's timer at each stage stood from sign-off on the three layouts of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup, placement (ps)
+     - Setup, global route (ps)
+     - Setup, final (ps)
+     - Setup, sign-off (ps)
+     - Hold, global route (ps)
+     - Hold, sign-off (ps)
+   * - 1.0 (run R15)
+     - +47.7
+     - +11.6
+     - +15.1
+     - +23.8
+     - +15.0
+     - +8.0
+   * - 1.3 (run R24)
+     - +29.9
+     - +13.4
+     - +23.1
+     - +30.0
+     - +15.0
+     - +9.3
+   * - 1.4 (run R29)
+     - +34.6
+     - +14.0
+     - +17.9
+     - +25.1
+     - +15.1
+     - +13.5
+
+After the tree the flow reads setup worse than sign-off at every stage, by 11.1 to 16.6 ps at
+global route and by 6.9 to 8.7 ps on its own extraction of the final layout, which has about 8%
+more wire capacitance than sign-off's (Tignish-SPE integration notes, section Views). A setup
+margin would only add repair that sign-off does not need, so none is added to the 27 ps of
+uncertainty in the constraints. Placement, with ideal clocks, stood from 0.1 ps below to 23.9 ps
+above sign-off. It repairs to the same zero, since the tree and the repairs after it decide the
+result.
+
+Hold goes the other way. The repair leaves 15.0 to 15.1 ps at global route, and sign-off read 1.6
+to 7.0 ps less after detailed routing and extraction. The chip times the block's ports from its
+views, which may differ from sign-off by up to 4 ps before the views' check fails, so the ports
+need 7.0 + 4.0 = 11 ps of margin at global route, beyond the 8 ps hold uncertainty of the
+constraints. The margin is rounded up to 15 ps to cover a layout that loses more than release 1.0
+did, and one margin serves every endpoint, so the internal ones carry the same 4 ps that only the
+ports need. What that costs is measured in run R30.
+
+Cells left out
+~~~~~~~~~~~~~~
+
+Synthesis and repair both keep to one list of cells that they must not use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Reason
+   * - ``*x1p*``, ``*xp*`` (NAND2x1p5, NOR2x1p5, and 62 cells of under unit drive)
+     - The ASAP7 platform's own list, which bars them to ease routing congestion. The flow's timing
+       and routing were measured with it, so it is kept. It also bars the hold cells HB1xp67 to
+       HB4xp67, so hold is repaired with buffers (run R30 estimates the difference).
+   * - ``SDF*``
+     - Scan flip-flops come only from the scan swap after the floorplan, one SDFH for each register
+       at the register's drive, so that every one is stitched. The entry also keeps repair from
+       resizing them.
+   * - ``ICG*``
+     - Clock gates come only from the RTL's clock gate wrapper (18 ``ICGx1`` in version 2).
+       Synthesis infers none of its own, and repair keeps their size, with which the tree balances
+       the gated branches.
+   * - ``DFFHQx4``
+     - The rising-edge flip-flop with a true output has no scan twin, since SDFH has only an
+       inverted one.
+   * - ``DFFHQNx2``, ``DFFHQNx3``
+     - Synthesis maps every register to ``DFFHQNx1``, so every one is swapped to ``SDFHx1``. A
+       register with a heavy load gets a buffer from repair rather than a larger flip-flop.
+   * - ``DFFLQ*``, ``DFFASRHQN*``
+     - Falling-edge and asynchronous set and reset flip-flops have no scan twin. The block has
+       only rising-edge registers with synchronous resets.
+   * - ``DHL*``, ``DLL*``
+     - The block has no latches. Scan needs no lockup latch, since no chain mixes clocks.
 
 Test
 ----
