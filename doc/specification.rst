@@ -853,8 +853,11 @@ leaf of its own, so the tree gains buffers; the base's clock buffers are counted
 spares and, where the plan gives a figure, without them. The project's floorplan and cell checks
 count the spares by kind, tile and name (``spare_<column>_<row>_<cell>_<n>``), measure the distance
 from every placed cell to the nearest spare of each kind, check that the spares are unused, and fail
-on a spare that the plan does not allow. The scan check counts the spare flip-flops on the chains and
-the clock check their clock pins on the trees.
+on a spare that the plan does not allow. The floorplan check also traces each spare flip-flop's clock
+pin back through buffers, inverters and clock gates to its port, and fails unless every one reaches a
+port ungated and uninverted, the counts on ``clk_core`` and ``pclk`` are the plan's, and the ``pclk``
+spares stand in the tiles that rank highest by ``pclk`` registers in the checked layout. The scan check
+counts the spare flip-flops on the chains and the clock check their clock pins on the trees.
 
 The insertion is a setting of the shared flow (``SPARE_GRID``, ``SPARE_GROUP``, ``SPARE_PCLK_GROUPS``,
 ``SPARE_REACH_UM`` and ``SPARE_REACH_OUTSIDE_UM`` in ``flow/base.mk``) and is off for releases 1.0 to

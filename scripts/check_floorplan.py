@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import spares  # noqa: E402
@@ -479,6 +480,8 @@ class Checker:
         else:
             self.note("spares", text)
 
+        self.check_spare_clocks(plan, audit, connectivity, band, tile_width, tile_height)
+
         # reach from the logic to the nearest spare of each kind
         points = {kind: [] for kind in plan.kinds}
         for name, (column, row_index, kind) in audit.tiles.items():
@@ -528,6 +531,75 @@ class Checker:
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         self.note("spares", "utilisation %.2f %% of the core with the spares, %.2f %% without; %d spares of %.1f um2" % (
             100.0 * area / core_area, 100.0 * (area - spare_area) / core_area, len(found), spare_area))
+
+    def check_spare_clocks(self, plan, audit, connectivity, band, tile_width, tile_height):
+        if plan.pclk_groups is None:
+            self.report("spares", False, "spare flip-flops not counted by clock: the settings lack SPARE_PCLK_GROUPS")
+            return
+
+        # each spare flip-flop traced back to its clock port
+        roots = defaultdict(list)
+        untraced, gated = [], []
+        flops = sorted((name for name, (_, _, kind) in audit.tiles.items() if kind.startswith("SDF")), key=spares.sort_key)
+        for name in flops:
+            trace = connectivity.clock_root(name)
+            if trace.root is None:
+                untraced.append("%s %s" % (name, trace.fault))
+                continue
+            roots[trace.root].append(name)
+            if trace.gates or trace.inversions % 2:
+                gated.append("%s (clock gates %d, inverters %d)" % (name, trace.gates, trace.inversions))
+        core, apb = spares.CORE_CLOCK, spares.APB_CLOCK
+        planned_apb = plan.pclk_groups * plan.flops_per_group
+        planned_core = plan.groups * plan.flops_per_group - planned_apb
+        others = ["%d on %s" % (len(names), root) for root, names in sorted(roots.items()) if root not in (core, apb)]
+        if untraced:
+            others.append("%d traced to no port" % len(untraced))
+        self.report("spares", len(roots[core]) == planned_core and len(roots[apb]) == planned_apb and not others,
+                    "%d spare flip-flops on %s and %d on %s by their clock roots, %d and %d planned%s" % (
+                        len(roots[core]), core, len(roots[apb]), apb, planned_core, planned_apb,
+                        (", and " + ", ".join(others)) if others else ""))
+        self.report("spares", not untraced, "%d spare flip-flops whose clock traces back to no port%s" % (
+            len(untraced), self.names(untraced)))
+        self.report("spares", not gated, "%d spare flip-flops behind a clock gate or an odd number of inverters%s" % (
+            len(gated), self.names(gated)))
+
+        # tiles ranked by their own pclk registers, as the insertion ranked them after global placement
+        registers = defaultdict(int)
+        unrooted = []
+        counted = 0
+        for name, (master, _, x, y, _) in self.layout.components.items():
+            if spares.is_spare(name) or not master.startswith("SDFH") or x is None:
+                continue
+            width, height = self.sizes[master]
+            column = int((x + width / 2 - band[0]) // tile_width)
+            row = int((y + height / 2 - band[1]) // tile_height)
+            if not (0 <= column < plan.columns and 0 <= row < plan.rows):
+                continue
+            counted += 1
+            trace = connectivity.clock_root(name)
+            if trace.root is None:
+                unrooted.append("%s %s" % (name, trace.fault))
+            elif trace.root == apb:
+                registers[(column, row)] += 1
+        self.report("spares", not unrooted, "%d of %d registers in the logic band traced to a clock port, for the "
+                    "ranking of tiles by %s registers%s" % (counted - len(unrooted), counted, apb, self.names(unrooted)))
+        ranking = sorted(registers.items(), key=lambda item: (-item[1], item[0]))
+        chosen = sorted({audit.tiles[name][:2] for name in roots[apb]})
+        wanted = plan.pclk_groups
+        if wanted == 0:
+            ok = not chosen
+        elif len(ranking) < wanted:
+            ok = False
+        else:
+            threshold = ranking[wanted - 1][1]
+            required = {tile for tile, count in ranking if count > threshold}
+            allowed = {tile for tile, count in ranking if count >= threshold}
+            ok = len(chosen) == wanted and required <= set(chosen) <= allowed
+        shown = ", ".join("%d,%d %d" % (tile + (count,)) for tile, count in ranking[:wanted + 1]) or "none"
+        self.report("spares", ok, "%s spare flip-flops in tiles %s, planned in the top %d of the tiles ranked by %s "
+                    "registers (%s of %d tiles with any)" % (apb, " ".join("%d,%d" % tile for tile in chosen) or "none",
+                                                             wanted, apb, shown, len(ranking)))
 
     @staticmethod
     def names(items, limit=5):

@@ -4,7 +4,12 @@ from collections import defaultdict
 NAME = re.compile(r"^spare_(\d+)_(\d+)_([A-Za-z0-9]+)_(\d+)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD = re.compile(r"_ASAP7_75t_")
-CLOCK_PORTS = ("clk_core", "pclk")
+CORE_CLOCK = "clk_core"
+APB_CLOCK = "pclk"
+CLOCK_PORTS = (CORE_CLOCK, APB_CLOCK)
+CLOCK_REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+CLOCK_INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 SCAN_ENABLE = "scan_en"
 
 
@@ -43,6 +48,14 @@ class Plan:
         self.reach_um = float(settings["SPARE_REACH_UM"])
         outside = settings.get("SPARE_REACH_OUTSIDE_UM", "").strip()
         self.reach_outside_um = float(outside) if outside else None
+        pclk_groups = settings.get("SPARE_PCLK_GROUPS", "").strip()
+        if pclk_groups and not (pclk_groups.isdigit() and int(pclk_groups) <= self.groups):
+            raise ValueError("SPARE_PCLK_GROUPS '%s' is not a count of groups" % pclk_groups)
+        self.pclk_groups = int(pclk_groups) if pclk_groups else None
+
+    @property
+    def flops_per_group(self):
+        return sum(count for kind, _, count in self.group if kind.startswith("SDF"))
 
     @property
     def group_size(self):
@@ -169,6 +182,7 @@ class Connectivity:
                                         re.compile(r"^(BUF|INV|HB|ICG)"))
         scan_enable = self.net_of.get(("PIN", SCAN_ENABLE))
         self.scan_enable = self.reach_forward([scan_enable] if scan_enable else [], re.compile(r"^BUF"))
+        self.traces = {}
 
     def master(self, inst):
         component = self.layout.components.get(inst)
@@ -206,6 +220,49 @@ class Connectivity:
                 if inst != "PIN" and master and through.match(master):
                     queue += [self.net_of[(inst, output)] for output in self.outputs(inst) if (inst, output) in self.net_of]
         return found
+
+    def clock_root(self, inst, pin="CLK"):
+        """The trace of a register's clock pin back to a port, through repeaters and clock gates."""
+        net = self.net_of.get((inst, pin))
+        if net is None:
+            return ClockTrace(None, 0, 0, "%s/%s is on no net" % (inst, pin))
+        return self.trace_net(net, set())
+
+    def trace_net(self, net, visiting):
+        if net in self.traces:
+            return self.traces[net]
+        if net in visiting:
+            return ClockTrace(None, 0, 0, "the clock loops back to %s" % net)
+        visiting.add(net)
+        drivers = self.drivers(net)
+        if len(drivers) != 1:
+            trace = ClockTrace(None, 0, 0, "%s has %d drivers%s" % (
+                net, len(drivers), (" (%s)" % " ".join("%s/%s" % member for member in drivers)) if drivers else ""))
+        elif drivers[0][0] == "PIN":
+            trace = ClockTrace(drivers[0][1], 0, 0, None)
+        else:
+            source, output = drivers[0]
+            master = self.master(source) or ""
+            inputs = self.inputs(source)
+            if CLOCK_GATE.match(master):
+                feed = "CLK"
+            elif CLOCK_REPEATER.match(master) and len(inputs) == 1:
+                feed = inputs[0]
+            else:
+                feed = None
+            upstream = self.net_of.get((source, feed)) if feed else None
+            if feed is None:
+                trace = ClockTrace(None, 0, 0, "%s is driven by %s/%s (%s), not a buffer, inverter or clock gate" % (
+                    net, source, output, master or "no master"))
+            elif upstream is None:
+                trace = ClockTrace(None, 0, 0, "%s/%s is on no net" % (source, feed))
+            else:
+                above = self.trace_net(upstream, visiting)
+                trace = ClockTrace(above.root, above.inversions + bool(CLOCK_INVERTER.match(master)),
+                                   above.gates + bool(CLOCK_GATE.match(master)), above.fault)
+        visiting.discard(net)
+        self.traces[net] = trace
+        return trace
 
     def scan_source(self, inst):
         """The flip-flop or scan input port that feeds this flip-flop's SI, through buffers and inverters."""
@@ -250,6 +307,14 @@ class Connectivity:
                 else:
                     others.append((load, pin))
         return sinks, others
+
+
+class ClockTrace:
+    def __init__(self, root, inversions, gates, fault):
+        self.root = root
+        self.inversions = inversions
+        self.gates = gates
+        self.fault = fault
 
 
 class SpareState:

@@ -13,6 +13,16 @@ PINS = ["clk_core", "pclk", "scan_en", "scan_in[15]", "scan_out[15]", "fft_valid
 INPUTS = {"INV": ["A"], "BUF": ["A"], "NAND2": ["A", "B"], "NOR2": ["A", "B"], "AND2": ["A", "B"], "OR2": ["A", "B"],
           "XOR2": ["A", "B"], "AOI22": ["A1", "A2", "B1", "B2"], "OAI22": ["A1", "A2", "B1", "B2"],
           "NAND3": ["A", "B", "C"]}
+# cell, master, input pin, its net, output net, tile and row offset from the tile's group
+CLOCK_CELLS = [
+    ("clkbuf_0_clk_core", "BUFx4_ASAP7_75t_R", "A", "clk_core", "clknet_0_clk_core", (1, 1), -2),
+    ("clkbuf_1_clk_core", "BUFx4_ASAP7_75t_R", "A", "clk_core", "clknet_1_clk_core", (0, 1), -2),
+    ("clkbuf_0_pclk", "BUFx4_ASAP7_75t_R", "A", "pclk", "clknet_0_pclk", (2, 1), -2),
+    ("apb_clock_gate", "ICGx1_ASAP7_75t_R", "CLK", "clknet_0_pclk", "apb_clock_gated", (2, 1), -3),
+]
+CLOCK_NETS = ["clknet_0_clk_core", "clknet_1_clk_core", "clknet_0_pclk", "apb_clock_gated"]
+SPARE_CLOCKS = {(0, 1): "clknet_1_clk_core", (2, 1): "clknet_0_pclk"}
+APB_REGISTERS = [((2, 1), 2), ((2, 1), 3), ((2, 1), 4), ((1, 0), 2)]
 DBU = 1000
 SITE = 54
 ROW = 270
@@ -90,7 +100,10 @@ class Design:
         length = sum(round(self.sizes[master][0] * DBU) * count for master, count in group)
         band = self.band
         chain = "scan_spare_in"
-        self.nets = {"clk_core": [("PIN", "clk_core")], "scan_en": [("PIN", "scan_en")], chain: [("PIN", "scan_in[15]")]}
+        self.nets = {"clk_core": [("PIN", "clk_core")], "pclk": [("PIN", "pclk")], "scan_en": [("PIN", "scan_en")],
+                     chain: [("PIN", "scan_in[15]")]}
+        self.nets.update({net: [] for net in CLOCK_NETS})
+        self.origins = {}
         for row in range(rows):
             for column in range(columns):
                 centre_x = band[0] + (band[2] - band[0]) * (column + 0.5) / columns
@@ -100,6 +113,7 @@ class Design:
                 y = band[1] + row_index * ROW
                 low = "spare_%d_%d_low" % (column, row)
                 self.nets[low] = []
+                self.origins[(column, row)] = (x, y)
                 for master, count in group:
                     kind = master.split("_ASAP7")[0]
                     for index in range(count):
@@ -110,7 +124,7 @@ class Design:
                             self.nets[low].insert(0, (name, "L"))
                         elif kind.startswith("SDFH"):
                             self.nets[low].append((name, "D"))
-                            self.nets["clk_core"].append((name, "CLK"))
+                            self.nets[SPARE_CLOCKS.get((column, row), "clknet_0_clk_core")].append((name, "CLK"))
                             self.nets["scan_en"].append((name, "SE"))
                             self.nets[chain].append((name, "SI"))
                             chain = "scan_spare_%d_%d" % (column, row)
@@ -118,6 +132,30 @@ class Design:
                         elif not kind.startswith("TIEHI"):
                             self.nets[low] += [(name, pin) for pin in inputs_of(kind)]
         self.nets[chain].append(("PIN", "scan_out[15]"))
+
+        # clock trees: a buffer on each root, a leaf of its own for group 0,1, and pclk registers behind a
+        # clock gate in tiles 2,1 and 1,0, so that tile 2,1 holds the most
+        for name, master, pin, net, output, tile, offset in CLOCK_CELLS:
+            self.add_cell(name, master, tile, offset)
+            self.nets[net].append((name, pin))
+            self.nets[output].append((name, "GCLK" if master.startswith("ICG") else "Y"))
+        for index, (tile, offset) in enumerate(APB_REGISTERS):
+            name = "apb_register_%d" % index
+            self.add_cell(name, "SDFHx1_ASAP7_75t_R", tile, offset)
+            self.nets["apb_clock_gated"].append((name, "CLK"))
+        for cell in self.logic:
+            if cell[3].startswith("SDFH"):
+                self.nets["clknet_0_clk_core"].append((cell[2], "CLK"))
+
+    def add_cell(self, name, master, tile, offset):
+        x, y = self.origins[tile]
+        component = [name, master, x, y, "N"]
+        self.move(component, x, y + offset * ROW)
+        self.components.append(component)
+
+    def connect(self, name, pin, net):
+        self.disconnect(name, pin)
+        self.nets.setdefault(net, []).append((name, pin))
 
     def move(self, component, x, y):
         component[2], component[3] = x, y
@@ -224,6 +262,44 @@ def main():
     made.disconnect("spare_1_1_SDFHx1_0", "CLK")
     made.nets["spare_clock_cut"] = [("spare_1_1_SDFHx1_0", "CLK")]
     made.write("spares_unclocked.def")
+
+    # a spare flip-flop of a clk_core tile moved to pclk
+    made = design()
+    made.connect("spare_1_0_SDFHx1_0", "CLK", "clknet_0_pclk")
+    made.write("spares_pclk_extra.def")
+
+    # the count on each clock kept, with the pclk spare in the tile with the second most pclk registers
+    made = design()
+    made.connect("spare_2_1_SDFHx1_0", "CLK", "clknet_0_clk_core")
+    made.connect("spare_1_0_SDFHx1_0", "CLK", "clknet_0_pclk")
+    made.write("spares_pclk_tile.def")
+
+    # a logic output shorted to the leaf of group 0,1, which the forward reach from the ports still finds
+    made = design()
+    gate = next(cell[2] for cell in made.logic if cell[3].startswith("AND2"))
+    made.nets["clknet_1_clk_core"].append((gate, "Y"))
+    made.write("spares_clock_shorted.def")
+
+    # a pclk register of the ranked tiles cut from its clock
+    made = design()
+    made.connect("apb_register_0", "CLK", "apb_clock_cut")
+    made.write("spares_register_unclocked.def")
+
+    # a spare flip-flop behind a clock gate of its own
+    made = design()
+    made.add_cell("core_clock_gate", "ICGx1_ASAP7_75t_R", (3, 0), -2)
+    made.nets["clknet_0_clk_core"].append(("core_clock_gate", "CLK"))
+    made.nets["core_clock_gated"] = [("core_clock_gate", "GCLK")]
+    made.connect("spare_3_0_SDFHx1_0", "CLK", "core_clock_gated")
+    made.write("spares_gated_clock.def")
+
+    # a spare flip-flop on the inverted clock
+    made = design()
+    made.add_cell("core_clock_inverter", "INVx2_ASAP7_75t_R", (3, 1), -2)
+    made.nets["clknet_0_clk_core"].append(("core_clock_inverter", "A"))
+    made.nets["core_clock_inverted"] = [("core_clock_inverter", "Y")]
+    made.connect("spare_3_1_SDFHx1_0", "CLK", "core_clock_inverted")
+    made.write("spares_inverted_clock.def")
 
     # the south-west group in the north-east corner of its own tile, out of reach of the tile's far corner
     made = design()

@@ -12,6 +12,8 @@ PLAN = os.path.join(HERE, "spare_plan.mk")
 KINDS = ["INVx2", "BUFx4", "NAND2x1", "NOR2x1", "AND2x2", "OR2x2", "AOI22x1", "OAI22x1", "XOR2x1", "SDFHx1", "TIELOx1",
          "TIEHIx1"]
 
+CLOCK_LEAVES = {"0,1": "clknet_1_clk_core", "2,1": "clknet_0_pclk"}
+
 
 def run(arguments):
     result = subprocess.run([sys.executable] + arguments, capture_output=True, text=True)
@@ -56,7 +58,7 @@ def table(work):
     ok = (len(rows) == 120 and len(header) == 14 and list(states.values()).count("unused") == 119
           and [row["instance"] for row in used] == ["spare_2_0_NAND2x1_0"]
           and used[0]["pins"] == "A=fix_select Y=fix_select_n"
-          and all(row["clock_net"] == "clk_core" for row in flops.values())
+          and all(row["clock_net"] == CLOCK_LEAVES.get(row["tile"], "clknet_0_clk_core") for row in flops.values())
           and len(order) == 8 and flops[order[-1]]["scan_to"] == "scan_out[15]"
           and all(row["tie_net"] == "spare_%s_%s_low" % tuple(row["tile"].split(",")) for row in rows
                   if not row["kind"].startswith("TIEHI")))
@@ -110,9 +112,37 @@ def main():
            [r"^FAIL spares: 1 of 120 spares used: spare_2_0_NAND2x1_0 .*every spare must be unused$"])
     expect("spares_open_input.def is refused on the open input",
            floorplan("spares_open_input.def"), [r"^FAIL spares: 1 faults of spare pins.*spare_3_1_AOI22x1_0 B2 is open$"])
-    expect("spares_unclocked.def is refused on the flip-flop's clock",
+    expect("spares_unclocked.def is refused on the flip-flop's clock, its net and its root",
            floorplan("spares_unclocked.def"),
-           [r"^FAIL spares: 1 faults of spare pins.*spare_1_1_SDFHx1_0 CLK is on spare_clock_cut, not a clock net$"])
+           [r"^FAIL spares: 1 faults of spare pins.*spare_1_1_SDFHx1_0 CLK is on spare_clock_cut, not a clock net$",
+            r"^FAIL spares: 6 spare flip-flops on clk_core and 1 on pclk by their clock roots, 7 and 1 planned, "
+            r"and 1 traced to no port$",
+            r"^FAIL spares: 1 spare flip-flops whose clock traces back to no port: "
+            r"spare_1_1_SDFHx1_0 spare_clock_cut has 0 drivers$"])
+    expect("spares_pclk_extra.def is refused on the count by clock and on the pclk tiles",
+           floorplan("spares_pclk_extra.def"),
+           [r"^FAIL spares: 6 spare flip-flops on clk_core and 2 on pclk by their clock roots, 7 and 1 planned$",
+            r"^FAIL spares: pclk spare flip-flops in tiles 1,0 2,1, planned in the top 1 .*\(2,1 3, 1,0 1 of 2 "])
+    expect("spares_pclk_tile.def is refused on the pclk tile alone",
+           floorplan("spares_pclk_tile.def"),
+           [r"^FAIL spares: pclk spare flip-flops in tiles 1,0, planned in the top 1 .*\(2,1 3, 1,0 1 of 2 "])
+    expect("spares_clock_shorted.def is refused on the root of the shorted leaf",
+           floorplan("spares_clock_shorted.def"),
+           [r"^FAIL spares: 6 spare flip-flops on clk_core and 1 on pclk .*, and 1 traced to no port$",
+            r"^FAIL spares: 1 spare flip-flops whose clock traces back to no port: "
+            r"spare_0_1_SDFHx1_0 clknet_1_clk_core has 2 drivers \(clkbuf_1_clk_core/Y \S+/Y\)$"])
+    expect("spares_register_unclocked.def is refused on the register that the ranking cannot place",
+           floorplan("spares_register_unclocked.def"),
+           [r"^FAIL spares: 13 of 14 registers in the logic band traced .*: apb_register_0 apb_clock_cut has 0 drivers$"])
+    expect("spares_gated_clock.def is refused on the gated spare",
+           floorplan("spares_gated_clock.def"),
+           [r"^FAIL spares: 1 spare flip-flops behind a clock gate .*: spare_3_0_SDFHx1_0 \(clock gates 1, inverters 0\)$"])
+    expect("spares_inverted_clock.def is refused on the inverted spare",
+           floorplan("spares_inverted_clock.def"),
+           [r"^FAIL spares: 1 spare flip-flops behind a clock gate .*: spare_3_1_SDFHx1_0 \(clock gates 0, inverters 1\)$"])
+    expect("spares_good.def is refused where the plan lacks SPARE_PCLK_GROUPS",
+           floorplan("spares_good.def", os.path.join(HERE, "spare_plan_no_pclk.mk")),
+           [r"^FAIL spares: spare flip-flops not counted by clock: the settings lack SPARE_PCLK_GROUPS$"])
     expect("spares_far.def is refused on the reach of every kind",
            floorplan("spares_far.def"), [r"^FAIL spares: reach of %s \d+\.\d um at most \(60 um\)" % kind for kind in KINDS])
 
@@ -133,7 +163,7 @@ def main():
 
     with tempfile.TemporaryDirectory() as work:
         ok, output = table(work)
-        results.append(("spare table of spares_used.def: 120 spares, one used, the flip-flops on clk_core and one chain",
+        results.append(("spare table of spares_used.def: 120 spares, one used, the flip-flops on their leaves and one chain",
                         ok, output))
 
     failed = 0

@@ -7,7 +7,7 @@ DIEAREA ( 0 0 ) ( 259416 174960 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 4724 BY 1 STEP 54 0 ;
 ROW ROW_631_7 asap7sc7p5t 255960 172530 FS DO 24 BY 1 STEP 54 0 ;
 
-COMPONENTS 182 ;
+COMPONENTS 190 ;
     - g_hist_hi.u_hist_set0_hi.u_macro fakeram7_256x256 + FIXED ( 172454 88800 ) FN ;
     - g_hist_hi.u_hist_set1_hi.u_macro fakeram7_256x256 + FIXED ( 220704 88800 ) N ;
     - u_hist_set0_lo.u_macro fakeram7_256x256 + FIXED ( 88954 88800 ) FN ;
@@ -190,6 +190,14 @@ COMPONENTS 182 ;
     - spare_3_1_SDFHx1_0 SDFHx1_ASAP7_75t_R + PLACED ( 226746 65610 ) FS ;
     - spare_3_1_TIELOx1_0 TIELOx1_ASAP7_75t_R + PLACED ( 228096 65610 ) FS ;
     - spare_3_1_TIEHIx1_0 TIEHIx1_ASAP7_75t_R + PLACED ( 228258 65610 ) FS ;
+    - clkbuf_0_clk_core BUFx4_ASAP7_75t_R + PLACED ( 94716 65070 ) FS ;
+    - clkbuf_1_clk_core BUFx4_ASAP7_75t_R + PLACED ( 30996 65070 ) FS ;
+    - clkbuf_0_pclk BUFx4_ASAP7_75t_R + PLACED ( 158544 65070 ) FS ;
+    - apb_clock_gate ICGx1_ASAP7_75t_R + PLACED ( 158544 64800 ) N ;
+    - apb_register_0 SDFHx1_ASAP7_75t_R + PLACED ( 158544 66150 ) FS ;
+    - apb_register_1 SDFHx1_ASAP7_75t_R + PLACED ( 158544 66420 ) N ;
+    - apb_register_2 SDFHx1_ASAP7_75t_R + PLACED ( 158544 66690 ) FS ;
+    - apb_register_3 SDFHx1_ASAP7_75t_R + PLACED ( 94716 23760 ) N ;
 END COMPONENTS
 
 PINS 8 ;
@@ -233,8 +241,13 @@ BLOCKAGES 3 ;
     - PLACEMENT + SOFT RECT ( 205704 83800 ) ( 220704 172800 ) ;
 END BLOCKAGES
 
-NETS 19 ;
-    - clk_core ( PIN clk_core ) ( spare_0_0_SDFHx1_0 CLK ) ( spare_1_0_SDFHx1_0 CLK ) ( spare_2_0_SDFHx1_0 CLK ) ( spare_3_0_SDFHx1_0 CLK ) ( spare_0_1_SDFHx1_0 CLK ) ( spare_1_1_SDFHx1_0 CLK ) ( spare_2_1_SDFHx1_0 CLK ) ( spare_3_1_SDFHx1_0 CLK ) + USE SIGNAL ;
+NETS 24 ;
+    - apb_clock_gated ( apb_clock_gate GCLK ) ( apb_register_0 CLK ) ( apb_register_1 CLK ) ( apb_register_2 CLK ) ( apb_register_3 CLK ) + USE SIGNAL ;
+    - clk_core ( PIN clk_core ) ( clkbuf_0_clk_core A ) ( clkbuf_1_clk_core A ) + USE SIGNAL ;
+    - clknet_0_clk_core ( spare_0_0_SDFHx1_0 CLK ) ( spare_1_0_SDFHx1_0 CLK ) ( spare_2_0_SDFHx1_0 CLK ) ( spare_3_0_SDFHx1_0 CLK ) ( spare_1_1_SDFHx1_0 CLK ) ( spare_3_1_SDFHx1_0 CLK ) ( clkbuf_0_clk_core Y ) ( g_hist_hi.u_hist_set1_hi.hold_data\[90\]$_DFF_P_ CLK ) ( u_antilog0.step_1\[2\]$_DFF_P_ CLK ) ( u_detector0.sample_mantissa_2\[18\]$_DFF_P_ CLK ) ( u_detector1.charge_difference_2\[27\]$_DFF_P_ CLK ) ( u_detector1.charge_mantissa\[1\]$_DFFE_PP_ CLK ) ( u_detector1.top_4\[5\]$_DFF_P_ CLK ) ( u_state.index_line\[7\]\[3\]$_DFF_P_ CLK ) ( u_state.level_line\[1\]\[0\]\[10\]$_DFF_P_ CLK ) ( u_state.level_line\[1\]\[0\]\[9\]$_DFF_P_ CLK ) ( u_state_bank1.hold_data\[241\]$_DFF_P_ CLK ) + USE SIGNAL ;
+    - clknet_0_pclk ( spare_2_1_SDFHx1_0 CLK ) ( clkbuf_0_pclk Y ) ( apb_clock_gate CLK ) + USE SIGNAL ;
+    - clknet_1_clk_core ( spare_0_1_SDFHx1_0 CLK ) ( clkbuf_1_clk_core Y ) + USE SIGNAL ;
+    - pclk ( PIN pclk ) ( clkbuf_0_pclk A ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( spare_0_0_SDFHx1_0 SE ) ( spare_1_0_SDFHx1_0 SE ) ( spare_2_0_SDFHx1_0 SE ) ( spare_3_0_SDFHx1_0 SE ) ( spare_0_1_SDFHx1_0 SE ) ( spare_1_1_SDFHx1_0 SE ) ( spare_2_1_SDFHx1_0 SE ) ( spare_3_1_SDFHx1_0 SE ) + USE SIGNAL ;
     - scan_spare_0_0 ( spare_0_0_SDFHx1_0 QN ) ( spare_1_0_SDFHx1_0 SI ) + USE SIGNAL ;
     - scan_spare_0_1 ( spare_0_1_SDFHx1_0 QN ) ( spare_1_1_SDFHx1_0 SI ) + USE SIGNAL ;
