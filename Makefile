@@ -92,7 +92,8 @@ include tools/flow.mk
 .PHONY: all synth floorplan gplace place cts grt route final clock-check cell-check pin-check driver-check routed-image views \
   spare-table lef-compare \
   signoff-timing signoff-run signoff ci-flow equiv early fpcheck image clean FORCE \
-  ci model-test function eco-function grade-function floorplan-cases views-cases driver-cases leakage-cases grade-cases
+  ci model-test function eco-function grade-function floorplan-cases views-cases driver-cases leakage-cases grade-cases \
+  compare-cases
 all: final
 
 # content stamps: a stage is redone when the sha256 of its inputs and settings changes, whatever the dates
@@ -757,17 +758,22 @@ grade: eco $(GRADE)/design.json $(GRADE_START_SPEF)
 grade-views: grade
 	$(GRADE_MAKE) views
 
-# a change to a shared script, setting or constraint must leave releases 1.0 to 1.3 as they were: their
+# a change to a shared script, setting or constraint must leave releases 1.0 to 1.4 as they were: their
 # floorplan, placed and final DEF, final netlist and GDS are compared with a reference build, such as that
 # of a release run, apart from dates
 COMPARED_STAGES := floorplan/$(TOP).def place/$(TOP).def final/$(TOP).def final/$(TOP).v final/$(TOP).gds
+COMPARED_BUILD := build
 
 .PHONY: compare-releases
 compare-releases:
 	@test -n "$(REFERENCE)" || { echo "compare-releases: give REFERENCE, the build folder of a reference run"; exit 1; }
-	$(PYTHON) scripts/compare_builds.py --build build --reference $(REFERENCE) \
+	$(PYTHON) scripts/compare_builds.py --build $(COMPARED_BUILD) --reference $(REFERENCE) \
 	  $(addprefix flow/,$(COMPARED_STAGES)) $(addprefix eco/flow/,$(filter final/%,$(COMPARED_STAGES))) \
-	  $(addprefix grade/flow/,$(filter final/%,$(COMPARED_STAGES))) $(addprefix rows32/flow/,$(COMPARED_STAGES))
+	  $(addprefix grade/flow/,$(filter final/%,$(COMPARED_STAGES))) $(addprefix rows32/flow/,$(COMPARED_STAGES)) \
+	  $(addprefix base/flow/,$(COMPARED_STAGES))
+
+compare-cases:
+	$(PYTHON) tests/cases/run_compare_cases.py
 
 # standard-cell leakage of every release's final netlist at SS and TT, each corner in a session of its own,
 # from the timer's default activity, and beside it the state average, each cell's Liberty leakage without a
