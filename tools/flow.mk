@@ -85,6 +85,11 @@ bench_sim = $(POPPY) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --see
 run_bench = $(bench_sim) --top tignish_spe_tb $(RTL_FILES) $(SIM_MODELS) $(TB_DIR)tignish_spe_tb.sv $(2) > $(1) 2>&1 \
   && grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1)
 
+# one run of the directed handshake bench at the given plusargs, on two threads like the main bench; it passes on
+# its verdict line and a zero exit status, since the bench raises $error on a failure
+run_handshake = $(bench_sim) --top handshake_tb $(RTL_FILES) $(SIM_MODELS) $(TB_DIR)handshake_tb.sv $(2) > $(1) 2>&1 \
+  && grep -q '^HANDSHAKE SIM PASS' $(1) && ! grep -q '^HANDSHAKE SIM FAIL' $(1)
+
 run_scan_sim = $(poppy_sim) --top scan_shift_tb $(SIM_NETLIST) $(SIM_CELLS) $(SIM_MODELS) $(TB_DIR)scan_shift_tb.sv \
   +chains=$(SIM_DIR)/chains.hex +seed=1 > $(SIM_DIR)/scan_sim.log 2>&1; \
   $(call sim_verdict,$(SIM_DIR)/scan_sim.log,scan_sim,SCAN SIM)
