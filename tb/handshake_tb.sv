@@ -248,13 +248,14 @@ module handshake_tb;
     end
   end
 
-  // The start error request and COMMIT_BUSY are read inside the design. The request edges check the
-  // latency that the merge rule starts from, and COMMIT_BUSY is only printed. A change is seen at the
-  // edge after the one that made it.
+  // The start error request, COMMIT_BUSY and the reload's start are read inside the design. The request
+  // edges check the latency that the merge rule starts from, and the other two are only printed. A change
+  // is seen at the edge after the one that made it.
   int request_rises [$];
   bit request_before;
   int busy_changes [$];
   bit busy_before;
+  int reload_starts [$];
 
   always @(negedge clk_core) begin
     if (dut.u_cdc.event_req_c[0] === 1'b1 && !request_before) begin
@@ -269,6 +270,9 @@ module handshake_tb;
       busy_changes.push_back(pclk_times.size() - 1);
     end
     busy_before = dut.u_apb.commit_busy === 1'b1;
+    if (dut.u_apb.reload_start === 1'b1) begin
+      reload_starts.push_back(pclk_times.size() - 1);
+    end
   end
 
   // apb
@@ -594,6 +598,7 @@ module handshake_tb;
     end
 
     busy_changes.delete();
+    reload_starts.delete();
     apb_write(TRACE_FRAMES, 1, 0);
     write_edge = access_edge;
     apb_read(STATUS, status);
@@ -626,8 +631,12 @@ module handshake_tb;
     end
     $display("%s: STATUS at edge %0d reads %h", label, fall_edge, status);
     foreach (busy_changes[n]) begin
-      $display("%s: COMMIT_BUSY %s at pclk edge %0d, %0d edges after the TRACE_FRAMES write", label,
+      $display("%s: COMMIT_BUSY %s at pclk edge %0d, %0d cycles after the TRACE_FRAMES write", label,
                n % 2 == 0 ? "rose" : "fell", busy_changes[n] - 1, busy_changes[n] - 1 - write_edge);
+    end
+    foreach (reload_starts[n]) begin
+      $display("%s: the reload started at pclk edge %0d, %0d cycles after the TRACE_FRAMES write", label,
+               reload_starts[n] - 1, reload_starts[n] - 1 - write_edge);
     end
     apb_read(TRACE_FRAMES, value);
     if (value !== 32'h1) begin
