@@ -620,6 +620,72 @@ crossing-sim:
 	done; \
 	echo "crossing-sim: $$failed of $$runs runs failed"; test $$failed -eq 0
 
+# directed runs on version 2's RTL at the crossing clockings: two start errors swept across the merge window, and
+# a commit written as a reload held back by refused values starts. The cases run the bench with the merge rule one
+# edge off and with the commit expected to be served, and pass only if each of them fails for its reason.
+.PHONY: directed-sim directed-cases
+
+DIRECTED_DIR := $(ECO)/sim/directed
+DIRECTED_RUNS := merge reload
+DIRECTED_VARIANTS := pclk5 pclk7 core2 core4 served
+directed_args_merge := +test=merge
+directed_args_reload := +test=reload
+directed_args_pclk5 := +test=merge +pclk_edges=5
+directed_args_pclk7 := +test=merge +pclk_edges=7
+directed_args_core2 := +test=merge +core_edges=2
+directed_args_core4 := +test=merge +core_edges=4
+directed_args_served := +test=reload +expect_commit_served
+directed_reason_pclk5 := rule predicts
+directed_reason_pclk7 := rule predicts
+directed_reason_core2 := rule predicts
+directed_reason_core4 := rule predicts
+directed_reason_served := got pslverr 1, expected 0
+directed_logs = $(foreach run,$(1),$(foreach clock,$(CROSSING_CLOCKS),$(DIRECTED_DIR)/$(run)_$(subst :,_,$(clock)).log))
+directed_make = $(MAKE) --no-print-directory -j 4 DESIGN_JSON=$(ECO_SRC)/design.json
+
+# a log's name gives the run and the clocking; the rule never fails, so that every run completes
+$(DIRECTED_DIR)/%.log: FORCE
+	@mkdir -p $(@D); rm -f $@.passed
+	@if $(call run_handshake,$@,$(directed_args_$(word 1,$(subst _, ,$*))) \
+	  +pclk_period_ns=$(word 2,$(subst _, ,$*)) +pclk_offset_ns=$(word 3,$(subst _, ,$*))); then touch $@.passed; fi
+
+directed-sim: $(ECO)/design.json
+	@$(directed_make) $(call directed_logs,$(DIRECTED_RUNS))
+	@failed=0; runs=0; \
+	for log in $(call directed_logs,$(DIRECTED_RUNS)); do \
+	  runs=$$((runs + 1)); \
+	  if test -f $$log.passed; then \
+	    echo "directed-sim: $$(basename $$log .log): passed"; \
+	  else \
+	    echo "directed-sim: $$(basename $$log .log): FAILED, $$log"; \
+	    grep -m 6 'ERROR' $$log; tail -3 $$log; failed=$$((failed + 1)); \
+	  fi; \
+	  grep -h 'window:\|COMMIT_BUSY rose\|COMMIT_BUSY fell\|pslverr' $$log | sed 's/^handshake_sim/  /'; \
+	done; \
+	echo "directed-sim: $$failed of $$runs runs failed"; test $$failed -eq 0
+
+directed_case = failed=0; broken=0; \
+  for log in $(call directed_logs,$(1)); do \
+    if test ! -f $$log.passed && grep -q '^HANDSHAKE SIM FAIL' $$log && grep -q '$(directed_reason_$(1))' $$log; then \
+      failed=$$((failed + 1)); \
+    elif test ! -f $$log.passed; then \
+      broken=$$((broken + 1)); echo "directed-cases: $(1): $$log failed for another reason"; tail -3 $$log; \
+    fi; \
+  done; \
+  if test $$failed -gt 0 && test $$broken -eq 0; then \
+    echo "directed-cases: $(1) ($(directed_args_$(1))) failed at $$failed of $(words $(CROSSING_CLOCKS)) clockings, as it must"; \
+    grep -h -m 1 '$(directed_reason_$(1))' $(call directed_logs,$(1)) | head -1 | sed 's/^handshake_sim/  /'; \
+    grep -h 'disagree with the rule' $(call directed_logs,$(1)) | sed 's/^handshake_sim/  /'; \
+  else \
+    echo "directed-cases: $(1) ($(directed_args_$(1))) did not fail as it must"; missed=$$((missed + 1)); \
+  fi
+
+directed-cases: $(ECO)/design.json
+	@$(directed_make) $(call directed_logs,$(DIRECTED_VARIANTS))
+	@missed=0; \
+	$(foreach variant,$(DIRECTED_VARIANTS),$(call directed_case,$(variant));) \
+	echo "directed-cases: $$missed of $(words $(DIRECTED_VARIANTS)) variants missed"; test $$missed -eq 0
+
 # release 1.1 as an ECO on the routed database of release 1.0: the patches in eco/ are applied to a copy of the
 # sources, which is synthesized; sign-off reads the copy through a design description with paths from the root
 
