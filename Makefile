@@ -675,7 +675,7 @@ directed_case = failed=0; broken=0; \
   if test $$failed -gt 0 && test $$broken -eq 0; then \
     echo "directed-cases: $(1) ($(directed_args_$(1))) failed at $$failed of $(words $(CROSSING_CLOCKS)) clockings, as it must"; \
     grep -h -m 1 '$(directed_reason_$(1))' $(call directed_logs,$(1)) | head -1 | sed 's/^handshake_sim/  /'; \
-    grep -h 'disagree with the rule' $(call directed_logs,$(1)) | sed 's/^handshake_sim/  /'; \
+    grep -h -m 1 'disagree with the rule' $(call directed_logs,$(1)) | head -1 | sed 's/^handshake_sim/  /'; \
   else \
     echo "directed-cases: $(1) ($(directed_args_$(1))) did not fail as it must"; missed=$$((missed + 1)); \
   fi

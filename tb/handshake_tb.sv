@@ -481,14 +481,14 @@ module handshake_tb;
                              spacing, request_phase, count, count_again, status, predicted, bound));
     end
     expected_rises.push_back(first_request);
-    if (predicted == 2) begin
+    if (count == 2) begin
       expected_rises.push_back(second_request);
     end
     if (request_rises != expected_rises) begin
       request_mismatches++;
       if (request_mismatches <= 4) begin
-        $display("%s: spacing %0d: request rose at edges %p, expected %p (start errors sampled at %p)", label, spacing,
-                 request_rises, expected_rises, wrong_starts);
+        $display("%s: spacing %0d: request rose at edges %p, expected %p for START_ERRORS %0d (start errors sampled at %p)",
+                 label, spacing, request_rises, expected_rises, count, wrong_starts);
       end
     end
 
@@ -534,7 +534,7 @@ module handshake_tb;
     end
     $display("%s: window: merged up to %0d cycles, counted twice from %0d cycles; rule bound %0d to %0d cycles (%0d pclk, %0d clk_core edges)",
              label, merged_max, counted_min, bound_min, bound_max, pclk_edges, core_edges);
-    $display("%s: %0d trials, %0d disagree with the rule, %0d request edges differ from the start edge plus 2",
+    $display("%s: %0d trials, %0d disagree with the rule, in %0d the request edges are not the start edges plus 2",
              label, trials, mismatches, request_mismatches);
     if (trials != (last_spacing - first_spacing + 1) * phases) begin
       report_error($sformatf("%0d trials ran, %0d planned", trials, (last_spacing - first_spacing + 1) * phases));
