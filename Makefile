@@ -622,23 +622,26 @@ crossing-sim:
 
 # directed runs on version 2's RTL at the crossing clockings: two start errors swept across the merge window, and
 # a commit written as a reload held back by refused values starts. The cases run the bench with the merge rule one
-# edge off and with the commit expected to be served, and pass only if each of them fails for its reason.
+# edge off, with the start error request one edge late and with the commit expected to be served, and pass only if
+# each of them fails for its reason.
 .PHONY: directed-sim directed-cases
 
 DIRECTED_DIR := $(ECO)/sim/directed
 DIRECTED_RUNS := merge reload
-DIRECTED_VARIANTS := pclk5 pclk7 core2 core4 served
+DIRECTED_VARIANTS := pclk5 pclk7 core2 core4 latency3 served
 directed_args_merge := +test=merge
 directed_args_reload := +test=reload
 directed_args_pclk5 := +test=merge +pclk_edges=5
 directed_args_pclk7 := +test=merge +pclk_edges=7
 directed_args_core2 := +test=merge +core_edges=2
 directed_args_core4 := +test=merge +core_edges=4
+directed_args_latency3 := +test=merge +request_latency=3
 directed_args_served := +test=reload +expect_commit_served
 directed_reason_pclk5 := rule predicts
 directed_reason_pclk7 := rule predicts
 directed_reason_core2 := rule predicts
 directed_reason_core4 := rule predicts
+directed_reason_latency3 := request did not rise at the edges
 directed_reason_served := got pslverr 1, expected 0
 directed_logs = $(foreach run,$(1),$(foreach clock,$(CROSSING_CLOCKS),$(DIRECTED_DIR)/$(run)_$(subst :,_,$(clock)).log))
 directed_make = $(MAKE) --no-print-directory -j 4 DESIGN_JSON=$(ECO_SRC)/design.json

@@ -90,6 +90,7 @@ module handshake_tb;
   real period_ns;
   real pclk_period_ns;
   real pclk_offset_ns;
+  int request_latency;
   int pclk_edges;
   int core_edges;
   int first_spacing;
@@ -463,8 +464,8 @@ module handshake_tb;
     end
 
     // prediction from the edges driven
-    first_request = wrong_starts[0] + 2;
-    second_request = wrong_starts[1] + 2;
+    first_request = wrong_starts[0] + request_latency;
+    second_request = wrong_starts[1] + request_latency;
     edge_after = first_pclk_after(core_times[first_request]) + pclk_edges - 1;
     handshake_end = first_core_after(pclk_times[edge_after]) + core_edges - 1;
     bound = handshake_end - first_request;
@@ -534,8 +535,8 @@ module handshake_tb;
     end
     $display("%s: window: merged up to %0d cycles, counted twice from %0d cycles; rule bound %0d to %0d cycles (%0d pclk, %0d clk_core edges)",
              label, merged_max, counted_min, bound_min, bound_max, pclk_edges, core_edges);
-    $display("%s: %0d trials, %0d disagree with the rule, in %0d the request edges are not the start edges plus 2",
-             label, trials, mismatches, request_mismatches);
+    $display("%s: %0d trials, %0d disagree with the rule, in %0d the request edges are not the start edges plus %0d",
+             label, trials, mismatches, request_mismatches, request_latency);
     if (trials != (last_spacing - first_spacing + 1) * phases) begin
       report_error($sformatf("%0d trials ran, %0d planned", trials, (last_spacing - first_spacing + 1) * phases));
     end
@@ -612,8 +613,9 @@ module handshake_tb;
     $display("%s: CTRL = 0x5 at pclk edge %0d, pslverr %b", label, commit_edge, access_error);
     apb_read(CTRL, value);
     $display("%s: CTRL at edge %0d reads %h", label, access_edge, value);
-    if (value[0] === 1'b1 && value[2:1] !== 2'b01) begin
-      report_error($sformatf("CTRL reads %h in flight, the reload's quasi-peak restart without RESYNC expected", value));
+    if (value[0] === 1'b1 && value[2:1] !== (expect_commit_served ? 2'b10 : 2'b01)) begin
+      report_error($sformatf("CTRL reads %h in flight, %s expected", value,
+                             expect_commit_served ? "the commit's RESYNC" : "the reload's quasi-peak restart without RESYNC"));
     end
 
     polls = 0;
@@ -699,6 +701,9 @@ module handshake_tb;
     end
     if (!$value$plusargs("pclk_offset_ns=%f", pclk_offset_ns)) begin
       pclk_offset_ns = 3.217;
+    end
+    if (!$value$plusargs("request_latency=%d", request_latency)) begin
+      request_latency = 2;
     end
     if (!$value$plusargs("pclk_edges=%d", pclk_edges)) begin
       pclk_edges = 6;
