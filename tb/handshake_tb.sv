@@ -170,6 +170,12 @@ module handshake_tb;
     end
   endtask
 
+  // a run's closing checks are printed whatever came before
+  task automatic report_summary_error(input string message);
+    errors++;
+    $display("%s: ERROR: %s", label, message);
+  endtask
+
   // stream driver
   // inputs change on the falling edge of clk_core, so the edge that samples a pair is the next rising one
   bit stream_on;
@@ -538,18 +544,18 @@ module handshake_tb;
     $display("%s: %0d trials, %0d disagree with the rule, in %0d the request edges are not the start edges plus %0d",
              label, trials, mismatches, request_mismatches, request_latency);
     if (trials != (last_spacing - first_spacing + 1) * phases) begin
-      report_error($sformatf("%0d trials ran, %0d planned", trials, (last_spacing - first_spacing + 1) * phases));
+      report_summary_error($sformatf("%0d trials ran, %0d planned", trials, (last_spacing - first_spacing + 1) * phases));
     end
     foreach (bound_trials[bound]) begin
       $display("%s: bound %0d cycles in %0d trials", label, bound, bound_trials[bound]);
     end
     $display("%s: %0d trials one cycle below the bound, %0d at it", label, edge_merged, edge_counted);
     if (edge_merged == 0 || edge_counted == 0 || first_spacing > bound_min - 4 || last_spacing < bound_max + 4) begin
-      report_error($sformatf("spacings %0d to %0d do not reach 4 cycles past the bounds on both sides", first_spacing,
+      report_summary_error($sformatf("spacings %0d to %0d do not reach 4 cycles past the bounds on both sides", first_spacing,
                              last_spacing));
     end
     if (request_mismatches != 0) begin
-      report_error("the start error request did not rise at the edges that the rule gives");
+      report_summary_error("the start error request did not rise at the edges that the rule gives");
     end
   endtask
 
