@@ -20,6 +20,8 @@ steps=(
   "base-reset-sim"
   "base-scan-sim"
   "crossing-sim"
+  "directed-sim"
+  "directed-cases"
   "rows32-function"
   "rows32-ci-flow"
   "rows32-equiv"
