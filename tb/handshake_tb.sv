@@ -123,8 +123,11 @@ module handshake_tb;
   longint core_times [$];
   longint pclk_times [$];
 
+  // $realtime is taken into a variable first, because Verilator rounds it to the time unit inside a product
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   function automatic int first_core_after(input longint time_ps);
