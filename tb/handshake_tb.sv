@@ -628,7 +628,6 @@ module handshake_tb;
     end
 
     polls = 0;
-    fall_edge = -1;
     do begin
       apb_read(STATUS, status);
       polls++;
