@@ -186,7 +186,7 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 0 ``COMMIT``
      - W1, RO
      - 0
-     - write 1 to commit the configuration; reads 1 while the commit is in flight
+     - write 1 to commit the configuration; reads 1 while a commit or a reload is in flight
    * -
      -
      - 1 ``QP_RESTART``
@@ -399,8 +399,9 @@ Requests that meet
      - a reload of the current register values follows the reset; ``COMMIT_BUSY`` is 1 from the
        reset's end until the reload is done, and ``fft_start`` is ignored until then. Configuration
        writes during the reset are performed and carried by the reload. A reload is not sent while
-       the registers hold values that a commit would refuse. ``CONFIG_ERROR`` is then set once, and
-       the reload follows as soon as the values are valid (see Reload of refused values)
+       the registers hold values that a commit would refuse. ``CONFIG_ERROR`` is then set once,
+       ``COMMIT_BUSY`` reads 0, and the reload follows as soon as the values are valid (see Reload
+       of refused values)
    * - core reset while the register block is in reset, or a register block reset before the
        reload has loaded
      - no reload comes; the engine runs on its defaults, which the registers then hold too
@@ -446,7 +447,8 @@ A core reset (``rst_core_n`` low for one or more ``clk_core`` cycles) inside a c
        reload follows: ``CTRL.QP_RESTART`` keeps the value written with the commit
    * - the register block has seen the acknowledge and withdrawn the request
      - the handshake ends, and a reload of the register values follows. ``COMMIT_BUSY`` reads 1
-       from the cycle in which the reload is owed until it has loaded. ``CTRL.QP_RESTART`` reads 1
+       from the cycle in which the reload is owed until it has loaded, if the values are valid
+       (see Reload of refused values). ``CTRL.QP_RESTART`` reads 1
        while the reload's handshake is in flight, which starts one ``pclk`` cycle after the reload
        is owed, so a read in that first cycle returns ``COMMIT_BUSY`` alone
 
