@@ -418,3 +418,55 @@ specification's Spare cells section as it stands.
      - Their floorplan, placed and final DEF, final netlist and GDS are compared with the 1.3
        release run.
      - ``make compare-releases`` after each change and in the release run
+
+After release 1.4 the interface was read again against the RTL, and the project's own checks
+against what they claim to cover. Rows R44 and R45 are interface faults, worked out from the RTL and
+then settled by the directed handshake runs (``make directed-sim``), which agree with both cases.
+Rows R46 and R47 are gaps in the project's own checks. None of them changes the RTL or a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R44
+     - The interface said that events of one kind within one handshake of "about 40 ns" merge.
+       With the engine locked and ``START_ERROR`` cleared, two ``fft_start`` at wrong pair counts
+       55 ``clk_core`` cycles apart read ``START_ERRORS`` = 1 at every ``pclk`` phase, since the
+       four-phase round trip takes 52 to 62 ns.
+     - minor
+     - The interface states the window once as a bound in edges of both clocks (section Status
+       events): open up to the third ``clk_core`` edge after the sixth ``pclk`` edge after the
+       request, 58 to 69 ``clk_core`` cycles at 10 ns.
+     - ``merge`` in ``make directed-sim`` (1,080 spacings and phases at each of the 13 clockings);
+       ``make directed-cases`` fails it with either bound off by one cycle
+   * - R45
+     - Interface and specification said that a reload held back by refused values could be
+       replaced by a valid commit. Write ``TRACE_FRAMES`` = 0, pulse ``rst_core_n``
+       (``CONFIG_ERROR`` sets), write ``TRACE_FRAMES`` = 1 (the reload starts), write ``CTRL`` =
+       0x5: ``pslverr`` = 1, the commit is ignored, and the reload loads the register values.
+     - minor
+     - The clause is removed from both. The interface says what a driver sees (section Reload of
+       refused values), and that ``COMMIT_BUSY`` reads 0 while the reload is held back.
+     - ``reload`` in ``make directed-sim`` at the 13 clockings; ``make directed-cases`` fails it
+       when it expects the commit to be served
+   * - R46
+     - No check counted the spare flip-flops by clock. A spare moved from ``clk_core`` to
+       ``pclk`` passed the floorplan check.
+     - minor
+     - The spare check traces each spare's clock to its port and compares the counts (76 on
+       ``clk_core``, 4 on ``pclk``) and the ``pclk`` tiles with the plan.
+     - ``make floorplan-cases`` (a spare moved to ``pclk``, clocks exchanged, a gated and an
+       inverted spare); the base's floorplan check on its placed and final DEF
+   * - R47
+     - ``make compare-releases`` compared 16 files of releases 1.0 to 1.3 and nothing of the base,
+       so a change that leaked into the base's build passed it unseen.
+     - minor
+     - The base's floorplan, placed and final DEF, final netlist and GDS are compared too (21
+       files).
+     - ``make compare-cases`` (a register moved in the base's final DEF, its GDS outline on another
+       layer, a missing placed DEF)

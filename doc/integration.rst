@@ -835,7 +835,8 @@ cell of the band and 103.7 um from any cell above it, in the channels or by the 
 tile, tie net and tie cell, and for the flip-flops the clock leaf and the chain neighbours. It is
 written from the final database by ``scripts/spare_table.py`` (``make spare-table`` in the base's
 make). The flip-flops of tiles (8,2), (9,1), (9,2) and (9,3), among the APB registers, are on
-``pclk`` and the others on ``clk_core``.
+``pclk`` and the others on ``clk_core``. The floorplan check traces each one's clock back to its
+port and holds the counts (76 and 4) and the ``pclk`` tiles to the plan.
 
 A fix is a change list for the metal-only stage (``flow/spare_eco.tcl``): each line connects a pin to a
 net, to another cell's pin's net or to a new net, and a spare input so connected leaves its tie net.
