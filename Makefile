@@ -805,6 +805,39 @@ leakage: flow/grade_analysis.tcl scripts/leakage_average.py
 	done; done > $(LEAKAGE)/summary.txt
 	@cat $(LEAKAGE)/summary.txt
 
+# hold-repair cells of a final database by the endpoints that they serve, and an estimate of the library's hold
+# buffers in their place; HOLD_FINAL and HOLD_PARASITICS may name another run's final folder and sign-off parasitics
+HOLD := build/hold
+HOLD_FINAL ?= $(BASE)/flow/final
+HOLD_PARASITICS ?= build/signoff/tignish_spe_base/parasitics
+HOLD_CELLS := hold[0-9]+
+HOLD_BUFFERS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# the estimate derates the hold buffers' Liberty delays as the timer derates today's cells
+HOLD_DERATES := $(foreach edge,early late,--$(edge)-derate \
+  $(shell sed -n 's/^set_timing_derate -$(edge) \([0-9.]*\)$$/\1/p' $(SHARED_SDC)))
+
+.PHONY: hold-analysis hold-cases
+hold-analysis: flow/hold_timing.tcl scripts/hold_cells.py
+	@for file in $(HOLD_FINAL)/$(TOP).v $(HOLD_PARASITICS)/FF.spef $(HOLD_PARASITICS)/SS.spef; do \
+	  test -f $$file || { echo "hold-analysis: $$file is missing"; exit 1; }; done
+	@mkdir -p $(HOLD); rm -f $(HOLD)/timing_*.txt $(HOLD)/summary.txt; failed=0; pids=""; \
+	for pair in min:FF max:SS; do delay=$${pair%%:*}; corner=$${pair##*:}; \
+	  DELAY=$$delay OUT=$(HOLD)/timing_$$corner.txt HOLD_CELLS='^$(HOLD_CELLS)$$' NETLIST=$(HOLD_FINAL)/$(TOP).v \
+	    SPEF=$(HOLD_PARASITICS)/$$corner.spef SDC=$(SHARED_SDC) LIBERTY="$(call asap7_liberty,$${corner},$(GRADE_VT)) $(SRAM_LIBERTY)" \
+	    sta -no_init -no_splash -exit flow/hold_timing.tcl > $(HOLD)/timing_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed -eq 0 || { tail -n 5 $(HOLD)/timing_*.log; echo "hold-analysis: a timing session failed"; exit 1; }
+	$(PYTHON) scripts/hold_cells.py --netlist $(HOLD_FINAL)/$(TOP).v --timing-hold $(HOLD)/timing_FF.txt \
+	  --timing-setup $(HOLD)/timing_SS.txt $(addprefix --liberty-tt ,$(call asap7_liberty,TT,$(GRADE_VT))) \
+	  $(addprefix --liberty-ss ,$(call asap7_liberty,SS,$(GRADE_VT))) \
+	  $(addprefix --liberty-ff ,$(call asap7_liberty,FF,$(GRADE_VT))) --macro-liberty $(SRAM_LIBERTY) \
+	  --hold-cells '$(HOLD_CELLS)' --hold-buffers '$(HOLD_BUFFERS)' $(HOLD_DERATES) --report $(HOLD)/summary.txt \
+	  --endpoints $(HOLD)/endpoints.tsv
+
+hold-cases:
+	$(PYTHON) tests/cases/run_hold_cases.py --tt $(call asap7_liberty,TT,RVT) --ss $(call asap7_liberty,SS,RVT) \
+	  --ff $(call asap7_liberty,FF,RVT)
+
 # timing of a netlist at the grade's clock on sign-off's extraction: setup at SS and hold at FF by path class, and
 # leakage at TT, each corner in a session of its own
 run_grade_analysis = mkdir -p $(1); failed=0; pids=""; for pair in setup:SS hold:FF power:TT; do \

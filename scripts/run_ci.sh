@@ -12,6 +12,7 @@ steps=(
   "views-cases"
   "driver-cases"
   "leakage-cases"
+  "hold-cases"
   "grade-cases"
   "base-ci-flow"
   "base-equiv"

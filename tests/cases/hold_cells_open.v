@@ -1,0 +1,26 @@
+module hold_case (clk, scan_en, scan_in, data, out);
+  input clk;
+  input scan_en;
+  input scan_in;
+  input data;
+  output out;
+  wire data_buffered;
+  wire data_held;
+  wire first_n;
+  wire scan_held;
+  wire scan_delayed;
+  wire second_n;
+  wire data_delayed;
+  wire third_n;
+  wire spare_end;
+  BUFx2_ASAP7_75t_R input1 (.A(data), .Y(data_buffered));
+  BUFx2_ASAP7_75t_R hold1 (.A(data_buffered), .Y(data_held));
+  SDFHx1_ASAP7_75t_R \stage_reg[0]  (.CLK(clk), .D(data_held), .SE(scan_en), .SI(scan_in), .QN(first_n));
+  BUFx2_ASAP7_75t_R hold2 (.A(first_n), .Y(scan_held));
+  BUFx4_ASAP7_75t_R hold3 (.A(scan_held), .Y(scan_delayed));
+  SDFHx1_ASAP7_75t_R \stage_reg[1]  (.CLK(clk), .D(first_n), .SE(scan_en), .SI(scan_delayed), .QN(second_n));
+  BUFx2_ASAP7_75t_R hold4 (.A(second_n), .Y(data_delayed));
+  BUFx2_ASAP7_75t_R hold5 (.A(third_n), .Y(spare_end));
+  SDFHx1_ASAP7_75t_R \stage_reg[2]  (.CLK(clk), .D(data_delayed), .SE(scan_en), .SI(second_n), .QN(third_n));
+  INVx1_ASAP7_75t_R output1 (.A(third_n), .Y(out));
+endmodule
