@@ -927,6 +927,7 @@ def run(arguments):
     segment_of = {cell: segment for segment in segments for cell in segment["cells"]}
     for row in rows:
         used = {id(segment_of[cell]): segment_of[cell] for cell in row["cells"]}.values()
+        row["buffers"] = [name for segment in used for name in segment["buffers"]]
         row["buffer setup delay"] = [sum(segment["setup delay"][edge] for segment in used) for edge in range(2)]
         if row["setup delay"] is not None:
             row["setup increase"] = max(row["buffer setup delay"][edge] - row["setup delay"][edge]
@@ -943,13 +944,14 @@ def run(arguments):
         with open(arguments.endpoints, "w") as handle:
             handle.write("endpoint\tclass\tpin\tsource\tcells\thold_delay_rise_ps\thold_delay_fall_ps\t"
                          "hold_slack_ps\tsetup_delay_rise_ps\tsetup_delay_fall_ps\tsetup_slack_ps\t"
-                         "buffer_setup_delay_rise_ps\tbuffer_setup_delay_fall_ps\n")
+                         "buffer_setup_delay_rise_ps\tbuffer_setup_delay_fall_ps\tbuffers\n")
             for row in sorted(rows, key=lambda row: row["endpoint"]):
                 values = [*row["hold delay"], row["hold slack"], *(row["setup delay"] or [None, None]),
                           row["setup slack"], *row["buffer setup delay"]]
                 handle.write("\t".join([row["endpoint"], row["class"], row["detail"], row["source"],
                                         " ".join(row["cells"])]
-                                       + ["none" if value is None else f"{value:.2f}" for value in values]) + "\n")
+                                       + ["none" if value is None else f"{value:.2f}" for value in values]
+                                       + [" ".join(row["buffers"])]) + "\n")
 
     report = Report(arguments, netlist, hold_cells, trees, cell_class, endpoint_class, endpoint_detail, area,
                     leakage)
@@ -1058,7 +1060,8 @@ class Report:
                      f"{sums[4]:9.2f} {sums[5]:10.2f} {sums[6]:9.2f} {sums[7]:10.2f} {sums[8]:9.2f}")
         mix = collections.Counter(name for segment in segments for name in segment["buffers"])
         lines.append("hold buffers " + ", ".join(f"{name} {count}" for name, count in sorted(mix.items())))
-        lines.append("delay: the smaller edge of each endpoint's chain; the whole table is an estimate")
+        lines.append("delay: the smaller edge of each endpoint's chain; the whole table is an estimate, and assumes "
+                     "that the hold buffers may be used")
         return "\n".join(lines) + "\n\n"
 
     def setup(self, rows):
