@@ -726,10 +726,6 @@ def timing_of(timing, name, index, what):
     return value
 
 
-def load_name(load):
-    return load[1]
-
-
 # the hold-buffer estimate
 
 def chain_delay(cells, slews, load, wire):
@@ -853,7 +849,7 @@ def run(arguments):
                 chain = [cell]
                 while chain[-1] != tree.head:
                     chain.append(tree.parent[chain[-1]])
-                name = load_name(load)
+                name = load[1]
                 rows.append({
                     "endpoint": name, "class": endpoint_class[load], "detail": endpoint_detail[load],
                     "source": tree.source[1], "cells": chain[::-1],
@@ -897,7 +893,7 @@ def run(arguments):
             last = cells[-1]
             starts += tree.children[last]
             if not tree.children[last] and len(tree.ends[last]) == 1:
-                stop = load_name(tree.ends[last][0])
+                stop = tree.ends[last][0][1]
                 kind = endpoint_class[tree.ends[last][0]]
                 final = class_loads[kind]
             else:
