@@ -826,6 +826,8 @@ def run(arguments):
             cell = views[name]
             if len(cell.timing.get((cell.inputs()[0], cell.outputs()[0]), {})) != 4:
                 raise InputError(f"{name} has no delay and transition tables at {corner}")
+            if cell.inputs()[0] not in cell.capacitance:
+                raise InputError(f"{name} has no input capacitance at {corner}")
     area = {name: library[name].area for name in masters}
     buffers = [fast[name] for name in hold_buffers]
 
