@@ -30,8 +30,9 @@ is a port chain when its head is driven by an input port, directly or through th
 whatever it drives. Other chains take the class of the pin that they end on: an SRAM input, the SI of
 a flip-flop (scan), another data pin of a flip-flop (register to register), an output port, or a
 gate input (other). A cell ahead of a branch point that serves several classes goes to the class of
-most of its endpoints, which decided 88 cells. Area and leakage are Liberty values, with leakage taken
-as the state average is: the ``leakage_power`` group without ``when`` that is related to ``VDD``.
+most of its endpoints, which decided 88 cells. Area and leakage are Liberty values. Leakage is taken
+as for the state-average figure, from the ``leakage_power`` group without ``when`` that is related to
+``VDD``.
 
 .. list-table::
    :header-rows: 1
