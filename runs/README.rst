@@ -343,7 +343,7 @@ this table, named by their titles, give the paths, the cause and the fix.
      - 7,597; die 45,387 um2
      - Release 1.4
    * - R30
-     - 9500694
+     - 9500694 to 6d3e550
      - analysis of the base's final database (release run R29): 4,198 hold-repair cells by endpoint
        class, 2,957 on scan inputs; HB1xp67 to HB4xp67 chains in their place estimated at 3,115 cells,
        231.2 um2 against 355.9 and 1.88 uW against 10.41 uW of leakage at SS; no layout

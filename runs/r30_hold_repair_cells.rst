@@ -190,8 +190,8 @@ buffer uses up. It stops with an error on a hold cell that drives nothing, a net
 it cannot read, a timing line that it cannot read, an endpoint without an arrival, hold timing given
 as setup timing, and a missing file.
 
-``make hold-analysis`` took 3 min 8 s and 3 min 12 s of wall time in two runs: the two timer sessions
-in parallel (1 min 40 s), then the script. ``make hold-cases`` takes about one minute.
+``make hold-analysis`` took 2 min 28 s to 3 min 12 s of wall time in three runs, the last at commit
+6d3e550 with the same report: the two timer sessions in parallel (about 1 min 40 s), then the script. ``make hold-cases`` takes about one minute.
 
 Not checked
 -----------
