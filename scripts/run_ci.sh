@@ -13,6 +13,7 @@ steps=(
   "driver-cases"
   "leakage-cases"
   "compare-cases"
+  "hold-cases"
   "grade-cases"
   "base-ci-flow"
   "base-equiv"
