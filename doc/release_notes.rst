@@ -209,5 +209,15 @@ equals 1.1's. CI passed on another clean clone of the release commit (21 steps i
 
 The placed and routed pictures are ``doc/images/base_placed.png`` and ``doc/images/base_routed.png``,
 with the spares marked, drawn by ``make image`` and ``make routed-image`` in the base's make. The
-spare table is ``doc/base_spare_cells.tsv``. The commits after the release change documents and run
-records, and nothing that is built or run.
+spare table is ``doc/base_spare_cells.tsv``.
+
+Later commits of 1.4 change no RTL, constraint, flow setting or layout, so the release stands as
+built and signed off in R29. They correct two statements of the interface that the RTL contradicts:
+the window in which a second status event of one kind is merged, now a bound in edges of both
+clocks, and the claim that a valid commit could take the place of a reload held back by refused
+values (design review rows R44 and R45). A directed testbench settles both on version 2's RTL at the
+13 crossing clockings (``make directed-sim``, with its failing variants in ``make directed-cases``).
+The spare check counts the spare flip-flops by clock root, and ``make compare-releases`` compares the
+base's files as well (rows R46 and R47, run R31). The specification derives the repair margins and
+the dont-use list, and run R30 classes the base's hold-repair cells and estimates what the library's
+hold cells would change.
