@@ -672,7 +672,8 @@ views, which may differ from sign-off by up to 4 ps before the views' check fail
 need 7.0 + 4.0 = 11 ps of margin at global route, beyond the 8 ps hold uncertainty of the
 constraints. The margin is rounded up to 15 ps to cover a layout that loses more than release 1.0
 did, and one margin serves every endpoint, so the internal ones carry the same 4 ps that only the
-ports need. What that costs is measured in run R30.
+ports need. In the base, hold repair added 4,198 buffers of 355.9 um2, which leak 10.4 uW at SS,
+and 2,957 of them sit on scan inputs (run R30).
 
 Cells left out
 ~~~~~~~~~~~~~~
