@@ -354,6 +354,19 @@ this table, named by their titles, give the paths, the cause and the fix.
      - 
      - 7,597 (355.9 in hold cells)
      - Base: hold-repair cells by endpoint class
+   * - R31
+     - 3aa38e9 to c95b942
+     - directed handshake runs at 13 clockings (merge window and reload, both settled as the interface
+       now states, failing variants failing); the base rebuilt from synthesis with its final DEF equal
+       to R29's, its floorplan check passing with the spare flip-flops counted by clock; 0 of 21 files
+       differing from R29 in ``make compare-releases``
+     - +25.1 (base, R29)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 7,597
+     - Interface corrections, spare clock count and the base in the release comparison
 
 Releases
 --------

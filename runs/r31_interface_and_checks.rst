@@ -80,5 +80,6 @@ them. ``make floorplan-cases`` fails a case with one spare moved to ``pclk`` on 
 and ``make compare-cases`` fails a changed base DEF, a changed base GDS and a missing base file.
 
 Not run again: sign-off, the views, the clock, cell, pin and driver checks and the simulations of
-the base's netlist, since no input of theirs changed. CI passed on a clean clone of ec60f85, 24
-steps in 18 min 57 s.
+the base's netlist, since no input of theirs changed. CI passed on a clean clone of ec60f85 (24
+steps in 18 min 57 s, beside the hold analysis) and on one of c95b942, with the hold-cell cases (25
+steps in 14 min 53 s, alone).
