@@ -930,6 +930,28 @@ grade-analysis: $(GRADE_START_SPEF) flow/grade_analysis.tcl scripts/grade_paths.
 grade-analysis-final: $(GRADE_FINAL_SPEF) flow/grade_analysis.tcl scripts/grade_paths.py
 	$(call run_grade_analysis,$(dir $(GRADE_FINAL_SPEF)),$(GRADE)/flow/final/$(TOP).v,$(GRADE_FINAL_SPEF))
 
+# release 1.5, the crossing fix: the patches in fix/ are applied to a copy of version 2's sources, and the
+# base's routed database takes the change by metal alone
+
+.PHONY: fix-src
+
+FIX := build/fix
+FIX_SRC := $(FIX)/src
+FIX_PATCHES := $(sort $(wildcard fix/*.patch))
+
+fix-src: $(FIX)/design.json
+
+$(FIX)/src.sha256: $(ECO)/design.json FORCE
+	$(call stamp,$@,$(ECO)/src.sha256 $(FIX_PATCHES),flow/base.mk)
+
+$(FIX)/design.json: $(FIX)/src.sha256
+	rm -rf $(FIX_SRC) $@
+	mkdir -p $(FIX_SRC)
+	cd $(ECO_SRC) && tar -cf - rtl tb model tests design.json | tar -xf - -C $(abspath $(FIX_SRC))
+	for patch in $(FIX_PATCHES); do echo "fix: $$patch"; patch -p1 -s -d $(FIX_SRC) < $$patch || exit 1; done
+	sed -e 's#"\(rtl\|tb\|model\|tests\)/#"$(FIX_SRC)/\1/#' -e 's#"flow/config.mk"#"flow/base.mk"#' \
+	  $(FIX_SRC)/design.json > $@
+
 # release 1.4, the base: version 2's synthesis laid out again on the 64-row outline with release 1.1's pins and
 # spare cells (flow/base.mk); its design description is version 2's with the base's flow configuration
 
