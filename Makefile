@@ -18,6 +18,8 @@ ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null)
 
 # the 1.4 base: version 2 laid out again with spare cells, and its metal-only trial
 BASE := build/base
+# the 1.5 fix: version 2 with the crossing fix, by metal alone on the base
+FIX := build/fix
 
 # the 1.2 speed grade: clk_core at 813.8 ps, by a timing ECO on the routed database of release 1.1
 GRADE := build/grade
@@ -40,7 +42,7 @@ SIGNOFF_CONFIG := signoff/tignish_spe_rows32.toml
 else ifneq ($(BASE_STAGE),)
 FUNC_SDC := constraints/tignish_spe.func.sdc
 FLOW_CONFIG := flow/base.mk
-SIGNOFF_CONFIG := signoff/tignish_spe_base$(if $(TRIAL_STAGE),_trial).toml
+SIGNOFF_CONFIG := signoff/tignish_spe_$(if $(FIX_STAGE),fix,base$(if $(TRIAL_STAGE),_trial)).toml
 else
 FUNC_SDC := constraints/tignish_spe.func.sdc
 FLOW_CONFIG := flow/config.mk
@@ -141,11 +143,11 @@ $(ROUTE_DEF): $(BUILD)/route/inputs.sha256
 	$(call write_def,$(RESULTS)/5_route.odb,$@)
 
 else ifneq ($(TRIAL_STAGE),)
-# the metal-only trial: the base's routed database takes spares into use by the change list, and only the nets
-# that it names are routed again
+# a metal-only stage, the trial or the fix: the base's routed database takes spares into use by the change list,
+# and only the nets that it names are routed again
 START_RESULTS := $(BASE)/flow/orfs/results/asap7/$(TOP)/base
 FLOORPLAN_DEF := $(BASE)/flow/floorplan/$(TOP).def
-TRIAL_CHANGES := base/trial_changes.txt
+TRIAL_CHANGES := $(if $(FIX_STAGE),fix/changes.txt,base/trial_changes.txt)
 
 $(BUILD)/route/inputs.sha256: FORCE
 	$(call stamp,$@,$(START_RESULTS)/6_final.odb $(START_RESULTS)/6_final.sdc $(TRIAL_CHANGES) flow/spare_eco.tcl \
@@ -314,7 +316,7 @@ driver-check: $(FINAL_DEF)
 
 # the ECO's picture marks the cells that it added, the grade's those that it swapped
 ROUTED_IMAGE := doc/images/$(if $(GRADE_STAGE),grade_routed,$(if $(ECO_STAGE),eco_routed,$(if $(ROWS32_STAGE),rows32_routed,$(if \
-  $(TRIAL_STAGE),trial_routed,$(if $(BASE_STAGE),base_routed,routed))))).png
+  $(TRIAL_STAGE),$(if $(FIX_STAGE),fix,trial)_routed,$(if $(BASE_STAGE),base_routed,routed))))).png
 ROUTED_MARKS := $(if $(GRADE_STAGE),$(BUILD)/grade/swaps.txt,$(if $(ECO_STAGE),$(BUILD)/eco/placement.txt,$(if \
   $(BASE_STAGE),$(BUILD)/final/spares.txt)))
 
@@ -572,7 +574,7 @@ clean:
 # simulation checks on the RTL and a layout netlist, the final one once it exists, else the placed one:
 # a four-state reset simulation, and a scan shift through every chain
 SIM_DIR ?= $(if $(GRADE_STAGE),$(GRADE)/sim,$(if $(ECO_STAGE),build/eco/sim,$(if $(ROWS32_STAGE),build/rows32/sim,$(if \
-  $(TRIAL_STAGE),$(BASE)/trial_sim,$(if $(BASE_STAGE),$(BASE)/sim,build/sim)))))
+  $(TRIAL_STAGE),$(if $(FIX_STAGE),$(FIX)/sim,$(BASE)/trial_sim),$(if $(BASE_STAGE),$(BASE)/sim,build/sim)))))
 SIM_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(GPLACE_NETLIST))
 SIM_THREADS ?= 4
 SIM_CELLS := $(SIM_DIR)/cells.v
@@ -935,7 +937,6 @@ grade-analysis-final: $(GRADE_FINAL_SPEF) flow/grade_analysis.tcl scripts/grade_
 
 .PHONY: fix-src
 
-FIX := build/fix
 FIX_SRC := $(FIX)/src
 FIX_PATCHES := $(sort $(wildcard fix/*.patch))
 
@@ -1015,3 +1016,16 @@ trial-signoff: trial
 	signoff run signoff/tignish_spe_base_trial.toml --only logic,timing,layout,decks --out $(TRIAL_SIGNOFF) -j 6
 	$(TRIAL_MAKE) clock-check
 	$(TRIAL_MAKE) scan-sim
+
+# release 1.5, the fix: the base's routed database takes the crossing fix by metal alone with the change list
+# fix/changes.txt, and is judged against the synthesis of the fixed RTL
+.PHONY: fix fix-synth
+
+FIX_MAKE = $(MAKE) --no-print-directory BASE_STAGE=1 TRIAL_STAGE=1 FIX_STAGE=1 BUILD=$(FIX)/flow \
+  DESIGN_JSON=$(FIX_SRC)/design.json
+
+fix-synth: $(FIX)/design.json
+	$(MAKE) --no-print-directory ECO_STAGE=1 BUILD=$(FIX)/flow DESIGN_JSON=$(FIX_SRC)/design.json synth
+
+fix: base fix-synth
+	$(FIX_MAKE) final
