@@ -18,8 +18,9 @@ Clocks and resets
 engine's output registers and of the trace and readout receivers. ``pclk`` is the APB clock, 100 MHz
 and asynchronous. Both resets are asynchronous inputs, synchronised inside and applied
 synchronously, and each may be asserted alone. ``presetn`` must be low for at least two ``pclk``
-cycles. Each domain's reset takes effect two clock edges after its pin falls, so the clock must run
-during reset.
+cycles. Each domain's synchronised reset is up after the second clock edge after its pin falls, and
+registers and outputs take it at the third edge, except ``pready``, which is low as soon as the
+synchronised reset is up. The clock must therefore run during reset.
 
 Interrupt
 ---------

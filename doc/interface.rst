@@ -153,12 +153,13 @@ A beat transfers on a rising edge of ``clk_core`` at which ``hist_valid`` and ``
 high. Once ``hist_valid`` is high, it and ``hist_data`` and ``hist_last`` stay unchanged until the
 transfer. ``hist_ready`` may change at any time and may be high without a beat. A beat can transfer
 in a stall cycle, and each beat transfers exactly once with any mix of input gaps and
-backpressure. ``hist_valid`` is low during a core reset, and a drain cut by a reset or a resync
-is not resumed.
+backpressure. ``hist_valid`` is low during a core reset. A drain cut by a reset or a resync is
+not resumed and sets no ``DRAIN_DONE``.
 
 A drain is ``32 * HIST_ROWS`` beats with ``hist_last`` on the last one, which is 2,048 beats at 64
 rows and 1,024 at 32 rows. The order of the beats and their fields are given in the specification,
-section Drain.
+section Drain. Beats carry no column, and the next beat after a reset or a resync is beat 0 of a new
+drain, so a receiver must restart its beat count when the core is reset or resynced.
 
 Registers
 ---------
@@ -193,13 +194,14 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - W, RO
      - 0
      - with ``COMMIT``: restart quasi-peak and take ``QP_SCALE`` into use; reads the flag in flight,
-       which is 1 during a reload's handshake
+       which is 1 during a reload's handshake, and 0 when no handshake is in flight
    * -
      -
      - 2 ``RESYNC``
      - W, RO
      - 0
-     - with ``COMMIT``: relock to the next ``fft_start`` as after a core reset; reads the flag in flight
+     - with ``COMMIT``: relock to the next ``fft_start`` as after a core reset; reads the flag in flight,
+       and 0 when no handshake is in flight
    * - 0x008
      - ``STATUS``
      - 0 ``COMMIT_BUSY``
@@ -244,7 +246,7 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 11 ``DRAIN_DONE``
      - W1C
      - 0
-     - a histogram drain ended
+     - the last beat of a histogram drain has transferred on the readout port
    * - 0x00C
      - ``IRQ_ENABLE``
      - 11:8
@@ -310,7 +312,8 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 7:0
      - RO
      - 0
-     - start error events received, saturating at 255; cleared with ``STATUS.START_ERROR``
+     - start error events received, saturating at 255; cleared with ``STATUS.START_ERROR``, and a
+       start error event in the same cycle as the clear leaves it at 1
    * - 0x038
      - ``PARAMS``
      - 7:0

@@ -323,9 +323,11 @@ frame 0 on set 0. When a window has run its length, the sets swap at the next fr
 old set drains. A swap that comes due before the previous drain has finished waits for it, frame by
 frame, and raises a histogram overrun event in each frame that it waits. A frame that waits still
 counts into the old set with the old mapping, and the new window's length and mapping are latched
-at the frame where the swap takes place. Only readout backpressure can cause a wait, because the
-drain sends one beat a step and the shortest window is one frame longer than a drain at that rate
-(2,560 steps against 2,048 beats at 64 rows, 1,536 against 1,024 at 32).
+at the frame where the swap takes place. A drain has finished once its last beat has transferred on
+the readout port. The swap is decided in the frame's second step, that of pair 1, so the transfer
+must come at or before the clock edge that takes pair 1. Only readout backpressure can cause a wait,
+because the drain sends one beat a step and the shortest window is one frame longer than a drain at
+that rate (2,560 steps against 2,048 beats at 64 rows, 1,536 against 1,024 at 32).
 
 The shortest window is 5 frames at 64 rows, 4 at 48 and 3 at 32. A commit of a shorter window, or of
 a trace interval of 0, is refused.
