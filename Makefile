@@ -455,6 +455,8 @@ GRADE_SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS)
 ROWS32_SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS) fpcheck
 # the base too, and with its spares on the final database as well
 BASE_SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS) fpcheck fpcheck-final
+# the fix has no placement of its own, and its spares in use are checked on the final database
+FIX_SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS) fpcheck-final
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -501,8 +503,18 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	else \
 	  echo "=== 1.4 base FAILED"; failed=$$((failed + 1 + $(words $(BASE_SIGNOFF_STEPS)))); \
 	fi; \
+	echo "=== 1.5 fix"; \
+	if $(MAKE) --no-print-directory fix; then \
+	  echo "=== 1.5 fix passed"; \
+	  for step in $(FIX_SIGNOFF_STEPS); do \
+	    echo "=== 1.5 $$step"; \
+	    if $(FIX_MAKE) $$step; then echo "=== 1.5 $$step passed"; else echo "=== 1.5 $$step FAILED"; failed=$$((failed + 1)); fi; \
+	  done; \
+	else \
+	  echo "=== 1.5 fix FAILED"; failed=$$((failed + 1 + $(words $(FIX_SIGNOFF_STEPS)))); \
+	fi; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS) eco $(ECO_SIGNOFF_STEPS) grade $(GRADE_SIGNOFF_STEPS) rows32 \
-	  $(ROWS32_SIGNOFF_STEPS) base $(BASE_SIGNOFF_STEPS)) steps failed"; \
+	  $(ROWS32_SIGNOFF_STEPS) base $(BASE_SIGNOFF_STEPS) fix $(FIX_SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0
 
 # continuous integration, the test command of the README
@@ -1019,7 +1031,7 @@ trial-signoff: trial
 
 # release 1.5, the fix: the base's routed database takes the crossing fix by metal alone with the change list
 # fix/changes.txt, and is judged against the synthesis of the fixed RTL
-.PHONY: fix fix-synth
+.PHONY: fix fix-synth fix-checks
 
 FIX_MAKE = $(MAKE) --no-print-directory BASE_STAGE=1 TRIAL_STAGE=1 FIX_STAGE=1 BUILD=$(FIX)/flow \
   DESIGN_JSON=$(FIX_SRC)/design.json
@@ -1029,3 +1041,13 @@ fix-synth: $(FIX)/design.json
 
 fix: base fix-synth
 	$(FIX_MAKE) final
+
+# the fix's own checks, each a make of its own so that all of them run
+FIX_OWN_CHECKS := scan-sim reset-sim crossing-sim clock-check cell-check pin-check driver-check fpcheck-final
+
+fix-checks: fix
+	@failed=0; for step in $(FIX_OWN_CHECKS); do \
+	  echo "=== 1.5 $$step"; \
+	  if $(FIX_MAKE) $$step; then echo "=== 1.5 $$step passed"; else echo "=== 1.5 $$step FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "fix-checks: $$failed of $(words $(FIX_OWN_CHECKS)) checks failed"; test $$failed -eq 0

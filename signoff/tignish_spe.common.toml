@@ -28,8 +28,8 @@ reason = "one four-phase handshake for each status event (start error, histogram
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.core_reset_held", "u_cdc.u_core_reset_sync.q", "u_apb_reset_sync.rst", "u_input.locked", "u_control.reload_wait"]
-reason = "levels through two-flop synchronisers: the core's reset state, held until the APB side has seen it, and that sighting back to the core; the APB side's reset state into the core; the engine's lock for STATUS.LOCKED; the core's wait for a configuration reload after its reset"
+from = ["u_cdc.core_reset_held", "u_cdc.u_core_reset_sync.q", "u_apb_reset_sync.rst", "u_input.locked"]
+reason = "levels through two-flop synchronisers: the core's reset state, held until the APB side has seen it, and that sighting back to the core; the APB side's reset state into the core; the engine's lock for STATUS.LOCKED"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,4 +1,4 @@
-include = ["signoff/tignish_spe.limits.toml", "signoff/tignish_spe.common.toml"]
+include = ["signoff/tignish_spe.limits.toml", "signoff/tignish_spe.common.toml", "signoff/tignish_spe.reload_wait.toml"]
 design = "design.json"
 
 [[mode]]

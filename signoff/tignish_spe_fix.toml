@@ -22,8 +22,8 @@ plusargs = ["+test=hist_saturation"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_10_1_SDFHx1_0"]
-reason = "the core's wait for a reload, held in the spare flip-flop that the fix takes into use, rises only once the held core reset has cleared and crosses through the two-flop synchroniser u_cdc.u_reload_wait_sync"
+from = ["spare_9_4_SDFHx1_0"]
+reason = "the core's wait for a reload, held in the spare flip-flop that the fix takes into use, rises only once the register block has seen the core reset and crosses through the two-flop synchroniser u_cdc.u_reload_wait_sync"
 
 # a metal-only change: every cell of the base, fill included, in its place, and the base's ports, pins,
 # pin order and outline; the spares taken into use keep their cells and places, so nothing is excepted
