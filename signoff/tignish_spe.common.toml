@@ -39,10 +39,11 @@ reason = "the configuration registers and the commit flags are held stable from 
 # structure
 [[allow]]
 what = "constant_output"
-names = ["prdata"]
-reason = "register bits with no field read as 0 by the register map, so those prdata bits are tied low"
+names = ["prdata[21]", "prdata[23]", "prdata[26]", "prdata[27]", "prdata[29]", "prdata[31]"]
+reason = "no register field reaches above bit 20, and ID (0x53504501 in version 1, 0x53504502 in version 2) has these bits at 0, so no register drives them and they are tied low"
 
 [[allow]]
 what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pprot", "pwdata", "pstrb[3]"]
-reason = "the registers are word-addressed, pprot is ignored, and pwdata bits above 20 and those of read-only fields have no register behind them, so no write reads the byte strobe of bits 31:24"
+names = ["paddr[0]", "paddr[1]", "pprot", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]",
+  "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]", "pstrb[3]"]
+reason = "the registers are word-addressed, pprot is ignored, and no register field reaches above bit 20, so no write reads pwdata bits 31:21 or the byte strobe of bits 31:24"
