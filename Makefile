@@ -318,17 +318,23 @@ driver-check: $(FINAL_DEF)
 ROUTED_IMAGE := doc/images/$(if $(GRADE_STAGE),grade_routed,$(if $(ECO_STAGE),eco_routed,$(if $(ROWS32_STAGE),rows32_routed,$(if \
   $(TRIAL_STAGE),$(if $(FIX_STAGE),fix,trial)_routed,$(if $(BASE_STAGE),base_routed,routed))))).png
 ROUTED_MARKS := $(if $(GRADE_STAGE),$(BUILD)/grade/swaps.txt,$(if $(ECO_STAGE),$(BUILD)/eco/placement.txt,$(if \
-  $(BASE_STAGE),$(BUILD)/final/spares.txt)))
+  $(FIX_STAGE),$(BUILD)/final/spares_used.txt,$(if $(BASE_STAGE),$(BUILD)/final/spares.txt))))
 
 routed-image: $(ROUTED_IMAGE)
 
-$(ROUTED_IMAGE): $(FINAL_DEF) $(FINAL_GDS) flow/routed_image.py $(filter %/spares.txt,$(ROUTED_MARKS))
+$(ROUTED_IMAGE): $(FINAL_DEF) $(FINAL_GDS) flow/routed_image.py $(filter %/spares.txt %/spares_used.txt,$(ROUTED_MARKS))
 	$(run_routed_image)
 
 # the spare cells of a final layout, marked in its picture
 $(BUILD)/final/spares.txt: $(FINAL_DEF)
 	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[^ ]*\) .*/\1/p' $< > $@
 	@test -s $@ || { echo "spares: no spare cells in $<"; exit 1; }
+
+# the spares that a metal-only change takes into use, marked in its picture
+$(BUILD)/final/spares_used.txt: $(TRIAL_CHANGES)
+	mkdir -p $(@D)
+	sed -n 's#^\(spare_[^/ ]*\)/.*#\1#p' $< | sort -u > $@
+	@test -s $@ || { echo "spares: no spare taken into use in $<"; exit 1; }
 
 # hand-off views, from the final database and the constraints of each mode
 VIEWS := $(BUILD)/views
@@ -1051,3 +1057,13 @@ fix-checks: fix
 	  if $(FIX_MAKE) $$step; then echo "=== 1.5 $$step passed"; else echo "=== 1.5 $$step FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "fix-checks: $$failed of $(words $(FIX_OWN_CHECKS)) checks failed"; test $$failed -eq 0
+
+# for CI: sign-off's function checks of the fixed RTL, and the fix on the routed base with its equivalence to the
+# fixed RTL's synthesis and its frozen base layers
+.PHONY: fix-function fix-equiv
+
+fix-function: $(FIX)/design.json
+	signoff run signoff/tignish_spe_fix.toml --only lock,design,bench --out build/signoff/fix_function -j 4
+
+fix-equiv: fix
+	signoff run signoff/tignish_spe_fix.toml --only equiv,frozen --out build/signoff/fix_equiv -j 4

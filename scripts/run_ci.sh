@@ -24,6 +24,8 @@ steps=(
   "crossing-sim"
   "directed-sim"
   "directed-cases"
+  "fix-function"
+  "fix-equiv"
   "rows32-function"
   "rows32-ci-flow"
   "rows32-equiv"
