@@ -19,6 +19,10 @@ ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null)
 # the 1.4 base: version 2 laid out again with spare cells, and its metal-only trial
 BASE := build/base
 
+# release 1.5, the crossing fix: patches to a copy of version 2's sources
+FIX := build/fix
+FIX_SRC := $(FIX)/src
+
 # the 1.2 speed grade: clk_core at 813.8 ps, by a timing ECO on the routed database of release 1.1
 GRADE := build/grade
 GRADE_PERIOD_NS := 0.8138
@@ -621,42 +625,75 @@ crossing-sim:
 	done; \
 	echo "crossing-sim: $$failed of $$runs runs failed"; test $$failed -eq 0
 
-# directed runs on version 2's RTL at the crossing clockings: two start errors swept across the merge window, and
-# a commit written as a reload held back by refused values starts. The cases run the bench with the merge rule one
-# edge off, with the start error request one edge late and with the commit expected to be served, and pass only if
-# each of them fails for its reason.
+# directed runs at the crossing clockings. directed-sim runs them on the fixed RTL (release 1.5): the merge window,
+# a commit written as a held reload starts, an event after a status clear, the order of the core reset's
+# crossings, LOCKED across a core reset, and the figures of the crossings. directed-cases runs the merge run with
+# its rule one edge off and with the start error request one edge late, and the reload run expecting the commit
+# served, on the fixed RTL; and the runs of the two faults and the merge run on version 2's RTL. Each must fail
+# for its reason.
 .PHONY: directed-sim directed-cases
 
-DIRECTED_DIR := $(ECO)/sim/directed
-DIRECTED_RUNS := merge reload
-DIRECTED_VARIANTS := pclk5 pclk7 core2 core4 latency3 served
+DIRECTED_DIR := $(FIX)/sim/directed
+DIRECTED_V2_DIR := $(ECO)/sim/directed
+DIRECTED_RUNS := merge reload clear reset_order locked_reset measure
+DIRECTED_VARIANTS := pclk2 pclk4 core2 core4 latency3 served
+DIRECTED_V2_RUNS := clear reset_order locked_reset merge
 directed_args_merge := +test=merge
 directed_args_reload := +test=reload
-directed_args_pclk5 := +test=merge +pclk_edges=5
-directed_args_pclk7 := +test=merge +pclk_edges=7
+directed_args_clear := +test=clear
+directed_args_reset_order := +test=reset_order
+directed_args_locked_reset := +test=locked_reset
+directed_args_measure := +test=measure
+directed_args_pclk2 := +test=merge +pclk_edges=2
+directed_args_pclk4 := +test=merge +pclk_edges=4
 directed_args_core2 := +test=merge +core_edges=2
 directed_args_core4 := +test=merge +core_edges=4
 directed_args_latency3 := +test=merge +request_latency=3
 directed_args_served := +test=reload +expect_commit_served
-directed_reason_pclk5 := rule predicts
-directed_reason_pclk7 := rule predicts
+directed_reason_pclk2 := rule predicts
+directed_reason_pclk4 := rule predicts
 directed_reason_core2 := rule predicts
 directed_reason_core4 := rule predicts
 directed_reason_latency3 := request did not rise at the edges
 directed_reason_served := got pslverr 1, expected 0
-directed_logs = $(foreach run,$(1),$(foreach clock,$(CROSSING_CLOCKS),$(DIRECTED_DIR)/$(run)_$(subst :,_,$(clock)).log))
-directed_make = $(MAKE) --no-print-directory -j 4 DESIGN_JSON=$(ECO_SRC)/design.json
+directed_reason_clear := the start error after the clear was lost
+directed_reason_reset_order := a reload started inside the core reset
+directed_also_reset_order := passes failed: u_core_reset_sync held inside the reset$$
+directed_reason_locked_reset := reads LOCKED 1 with CORE_RESET 1
+directed_also_locked_reset := passes failed: u_locked_sync held
+directed_reason_merge := rule predicts
+directed_logs = $(foreach run,$(2),$(foreach clock,$(CROSSING_CLOCKS),$(1)/$(run)-$(subst :,-,$(clock)).log))
+directed_make = $(MAKE) --no-print-directory -j 4
 
-# a log's name gives the run and the clocking; the rule never fails, so that every run completes
+# the sources of each RTL's copy; a log's folder gives the RTL, its name the run and the clocking
+directed_rtl = $(addprefix $(1)/,$(shell $(PYTHON) -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json))
+$(DIRECTED_DIR)/%.log: DIRECTED_SRC := $(FIX_SRC)
+$(DIRECTED_V2_DIR)/%.log: DIRECTED_SRC := $(ECO_SRC)
+$(DIRECTED_DIR)/%.log $(DIRECTED_V2_DIR)/%.log: RTL_FILES = $(call directed_rtl,$(DIRECTED_SRC))
+$(DIRECTED_DIR)/%.log $(DIRECTED_V2_DIR)/%.log: TB_DIR = $(DIRECTED_SRC)/tb/
+$(DIRECTED_DIR)/%.log $(DIRECTED_V2_DIR)/%.log: SIM_MODELS = $(TB_DIR)fakeram7_256x256.sv $(TB_DIR)clock_gate_cell.sv
+
+# the rules never fail, so that every run completes
+define directed_run
+@mkdir -p $(@D); rm -f $@.passed
+@if $(call run_handshake,$@,$(directed_args_$(word 1,$(subst -, ,$*))) \
+  +pclk_period_ns=$(word 2,$(subst -, ,$*)) +pclk_offset_ns=$(word 3,$(subst -, ,$*))); then touch $@.passed; fi
+endef
+
 $(DIRECTED_DIR)/%.log: FORCE
-	@mkdir -p $(@D); rm -f $@.passed
-	@if $(call run_handshake,$@,$(directed_args_$(word 1,$(subst _, ,$*))) \
-	  +pclk_period_ns=$(word 2,$(subst _, ,$*)) +pclk_offset_ns=$(word 3,$(subst _, ,$*))); then touch $@.passed; fi
+	$(directed_run)
 
-directed-sim: $(ECO)/design.json
-	@$(directed_make) $(call directed_logs,$(DIRECTED_RUNS))
+$(DIRECTED_V2_DIR)/%.log: FORCE
+	$(directed_run)
+
+# lines of each run's log that directed-sim prints
+DIRECTED_FIGURES := window:\|disagree\|in one handshake\|COMMIT_BUSY rose\|COMMIT_BUSY fell\|pslverr [01]$$\|trials lost\|passes failed\|lost up to\|first reads 1\|where CORE_RESET\|falls at pclk edge [0-9]* after the write in\|locked commit: request\|pready at the 1st
+
+directed-sim: $(FIX)/design.json
+	@$(directed_make) $(call directed_logs,$(DIRECTED_DIR),$(DIRECTED_RUNS))
 	@failed=0; runs=0; \
-	for log in $(call directed_logs,$(DIRECTED_RUNS)); do \
+	for log in $(call directed_logs,$(DIRECTED_DIR),$(DIRECTED_RUNS)); do \
 	  runs=$$((runs + 1)); \
 	  if test -f $$log.passed; then \
 	    echo "directed-sim: $$(basename $$log .log): passed"; \
@@ -664,31 +701,35 @@ directed-sim: $(ECO)/design.json
 	    echo "directed-sim: $$(basename $$log .log): FAILED, $$log"; \
 	    grep -m 6 'ERROR' $$log; tail -3 $$log; failed=$$((failed + 1)); \
 	  fi; \
-	  grep -h 'window:\|COMMIT_BUSY rose\|COMMIT_BUSY fell\|pslverr' $$log | sed 's/^handshake_sim/  /'; \
+	  grep -h '$(DIRECTED_FIGURES)' $$log | sed 's/^handshake_sim/  /'; \
 	done; \
 	echo "directed-sim: $$failed of $$runs runs failed"; test $$failed -eq 0
 
+# arguments: the logs' folder, the variant or run, and the RTL's name
 directed_case = failed=0; broken=0; \
-  for log in $(call directed_logs,$(1)); do \
-    if test ! -f $$log.passed && grep -q '^HANDSHAKE SIM FAIL' $$log && grep -q '$(directed_reason_$(1))' $$log; then \
+  for log in $(call directed_logs,$(1),$(2)); do \
+    if test ! -f $$log.passed && grep -q '^HANDSHAKE SIM FAIL' $$log && grep -q '$(directed_reason_$(2))' $$log \
+      $(if $(directed_also_$(2)),&& grep -q '$(directed_also_$(2))' $$log); then \
       failed=$$((failed + 1)); \
     elif test ! -f $$log.passed; then \
-      broken=$$((broken + 1)); echo "directed-cases: $(1): $$log failed for another reason"; tail -3 $$log; \
+      broken=$$((broken + 1)); echo "directed-cases: $(2) on $(3): $$log failed for another reason"; tail -3 $$log; \
     fi; \
   done; \
   if test $$failed -gt 0 && test $$broken -eq 0; then \
-    echo "directed-cases: $(1) ($(directed_args_$(1))) failed at $$failed of $(words $(CROSSING_CLOCKS)) clockings, as it must"; \
-    grep -h -m 1 '$(directed_reason_$(1))' $(call directed_logs,$(1)) | head -1 | sed 's/^handshake_sim/  /'; \
-    grep -h -m 1 'disagree with the rule' $(call directed_logs,$(1)) | head -1 | sed 's/^handshake_sim/  /'; \
+    echo "directed-cases: $(2) ($(directed_args_$(2))) on $(3) failed at $$failed of $(words $(CROSSING_CLOCKS)) clockings, as it must"; \
+    grep -h -m 1 '$(directed_reason_$(2))' $(call directed_logs,$(1),$(2)) | head -1 | sed 's/^handshake_sim/  /'; \
+    grep -h -m 1 'disagree with the rule\|trials lost\|passes failed' $(call directed_logs,$(1),$(2)) | head -1 | sed 's/^handshake_sim/  /'; \
   else \
-    echo "directed-cases: $(1) ($(directed_args_$(1))) did not fail as it must"; missed=$$((missed + 1)); \
+    echo "directed-cases: $(2) ($(directed_args_$(2))) on $(3) did not fail as it must"; missed=$$((missed + 1)); \
   fi
 
-directed-cases: $(ECO)/design.json
-	@$(directed_make) $(call directed_logs,$(DIRECTED_VARIANTS))
+directed-cases: $(FIX)/design.json
+	@$(directed_make) $(call directed_logs,$(DIRECTED_DIR),$(DIRECTED_VARIANTS)) \
+	  $(call directed_logs,$(DIRECTED_V2_DIR),$(DIRECTED_V2_RUNS))
 	@missed=0; \
-	$(foreach variant,$(DIRECTED_VARIANTS),$(call directed_case,$(variant));) \
-	echo "directed-cases: $$missed of $(words $(DIRECTED_VARIANTS)) variants missed"; test $$missed -eq 0
+	$(foreach variant,$(DIRECTED_VARIANTS),$(call directed_case,$(DIRECTED_DIR),$(variant),the fixed RTL);) \
+	$(foreach run,$(DIRECTED_V2_RUNS),$(call directed_case,$(DIRECTED_V2_DIR),$(run),version 2);) \
+	echo "directed-cases: $$missed of $(words $(DIRECTED_VARIANTS) $(DIRECTED_V2_RUNS)) cases missed"; test $$missed -eq 0
 
 # release 1.1 as an ECO on the routed database of release 1.0: the patches in eco/ are applied to a copy of the
 # sources, which is synthesized; sign-off reads the copy through a design description with paths from the root
@@ -935,8 +976,6 @@ grade-analysis-final: $(GRADE_FINAL_SPEF) flow/grade_analysis.tcl scripts/grade_
 
 .PHONY: fix-src
 
-FIX := build/fix
-FIX_SRC := $(FIX)/src
 FIX_PATCHES := $(sort $(wildcard fix/*.patch))
 
 fix-src: $(FIX)/design.json
