@@ -1418,8 +1418,8 @@ module handshake_tb;
     end
   endtask
 
-  // (b) the end of a core reset with no commit in flight. The held core reset clears at the third clk_core edge
-  // after rst_core_n rises (edge h) and the reload wait is sent at the next one. Each trial picks h's phase
+  // (b) the end of a core reset with no commit in flight. The reload wait is sent at the third clk_core edge
+  // after rst_core_n rises and the held core reset clears at the next one (edge h). Each trial picks h's phase
   // after a pclk edge, and may write CTRL.COMMIT with its access phase in the cycle after pclk edge kc + slot,
   // where kc is the second pclk edge after h, from which CORE_RESET reads 0; a write 200 ns into the reset is
   // slot MID_RESET.
@@ -1453,12 +1453,12 @@ module handshake_tb;
     reset_ps = now_ps();
     core_ticks(slot == MID_RESET ? 400 : 100);
     release_ps = core_edge_after(now_ps() + 3 * pclk_ps, 1) - core_ps / 2;
-    while (!in_window(pclk_phase(core_edge_after(release_ps, 3)), phase, width, pclk_ps)) begin
+    while (!in_window(pclk_phase(core_edge_after(release_ps, 4)), phase, width, pclk_ps)) begin
       release_ps += core_ps;
     end
-    held_ps = core_edge_after(release_ps, 3);
+    held_ps = core_edge_after(release_ps, 4);
     core_reset_ps = pclk_edge_after(held_ps, 2);
-    wait_ps = pclk_edge_after(held_ps + core_ps, 2);
+    wait_ps = pclk_edge_after(held_ps - core_ps, 2);
     held_changes.delete();
     core_reset_changes.delete();
     busy_rises.delete();
@@ -1521,7 +1521,13 @@ module handshake_tb;
     if (busy_rise >= 0 && reset_fall >= 0 && busy_rise < reset_fall) begin
       report_error($sformatf("reset end: COMMIT_BUSY rose at pclk edge %0d, before CORE_RESET fell at %0d", busy_rise, reset_fall));
     end
+    if (slot == NO_WRITE && (reset_fall < 0 || busy_rise != reset_fall)) begin
+      report_error($sformatf("reset end: CORE_RESET fell at pclk edge %0d and COMMIT_BUSY rose at %0d; the reload is owed from the cycle in which CORE_RESET falls",
+                             reset_fall, busy_rise));
+    end
     if (slot != NO_WRITE && slot != MID_RESET && write_core_reset === 1'b0 && write_busy === 1'b0) begin
+      report_error($sformatf("reset end: a commit was written in a cycle where CORE_RESET and COMMIT_BUSY both read 0, pslverr %b",
+                             error));
       if (error === 1'b0) begin
         gap_commits_accepted++;
       end
@@ -1541,10 +1547,12 @@ module handshake_tb;
       reset_end_trial(trial * pclk_ps / RESET_END_PHASES, core_ps, NO_WRITE);
     end
 
-    // a pclk edge between h and the next clk_core edge parts the two changes by a cycle; there and at one phase
-    // without, commits are written around kc
+    // a pclk edge between the wait's edge and h parts the two changes by a cycle, and one between h and the
+    // next clk_core edge did so before the wait was sent first; there and at one phase without, commits are
+    // written around kc
     for (int trial = 0; trial < 4; trial++) begin
       for (int slot = -1; slot <= 1; slot++) begin
+        reset_end_trial(core_ps * trial / 4 + 20, core_ps / 4 - 40, slot);
         reset_end_trial(pclk_ps - core_ps + core_ps * trial / 4 + 20, core_ps / 4 - 40, slot);
       end
     end
