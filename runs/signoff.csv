@@ -41,6 +41,20 @@ tignish_spe_eco,setup_slack_ns,0.023731
 tignish_spe_eco,synth_cells,44901
 tignish_spe_eco,timed_endpoints,35404
 tignish_spe_eco,wire_length_um,510334
+tignish_spe_fix,bench_cycles_per_frame,512
+tignish_spe_fix,cell_area_um2,7596.66
+tignish_spe_fix,core_area_um2,43529.6
+tignish_spe_fix,die_area_um2,45387.4
+tignish_spe_fix,excepted_endpoints,640
+tignish_spe_fix,exceptions,15
+tignish_spe_fix,hold_slack_ns,0.013535
+tignish_spe_fix,max_delays_ns,10.904
+tignish_spe_fix,period_ns,0.904
+tignish_spe_fix,power_mw,67.4846
+tignish_spe_fix,setup_slack_ns,0.025106
+tignish_spe_fix,synth_cells,44960
+tignish_spe_fix,timed_endpoints,35572
+tignish_spe_fix,wire_length_um,512888
 tignish_spe_grade,bench_cycles_per_frame,512
 tignish_spe_grade,cell_area_um2,7511.12
 tignish_spe_grade,core_area_um2,43529.6
