@@ -3,7 +3,8 @@ Tignish-SPE interface
 
 This page gives what is seen at the ports and registers of ``tignish_spe``: enough to verify the
 block from outside. The arithmetic behind the values is in the specification. The page describes
-version 2 (release 1.1), and Versions gives where version 1 differs.
+version 2 with the crossing fix (release 1.5), and Versions gives where the earlier releases
+differ.
 
 Ports
 -----
@@ -207,8 +208,10 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 0 ``COMMIT_BUSY``
      - RO
      - 0
-     - a commit or reload is in flight. While the core is in reset it reads 1 only for a commit
-       already in flight, and the reload owed to the reset counts from the reset's end
+     - a commit or reload is in flight. While ``CORE_RESET`` reads 1 it reads 1 only for a commit
+       already in flight, and a commit written then is held across the reset and serves as the
+       reload. From the cycle in which ``CORE_RESET`` falls the reload is owed, so it reads 1 and a
+       commit is refused (while the values are valid, see Reload of refused values)
    * -
      -
      - 1 ``CORE_RESET``
@@ -222,7 +225,8 @@ Writes honour ``pstrb``. Fields not listed read as 0 and ignore writes.
      - 2 ``LOCKED``
      - RO
      - 0
-     - the engine counts frames from an accepted ``fft_start`` (synchronised)
+     - the engine counts frames from an accepted ``fft_start`` (synchronised). It reads 0 while
+       ``CORE_RESET`` reads 1
    * -
      -
      - 8 ``START_ERROR``
@@ -328,8 +332,9 @@ APB responses
 ~~~~~~~~~~~~~
 
 ``pready`` is high in every access phase once the register block is out of reset, so an access takes
-two ``pclk`` cycles. While the register block is in reset, including the two cycles in which its
-reset synchroniser still holds it after ``presetn`` rises, ``pready`` is low and no access completes.
+two ``pclk`` cycles. While the register block is in reset, ``pready`` is low and no access completes.
+After ``presetn`` rises, ``pready`` is low at the first and second ``pclk`` edges, while the reset
+synchroniser still holds the register block, and high from the third.
 ``pslverr`` is raised with ``pready`` for:
 
 * an address above ``PARAMS``;
@@ -349,16 +354,17 @@ two-flop synchroniser, the bit is set and ``START_ERRORS`` counts one at the nex
 the acknowledge returns through a two-flop synchroniser in ``clk_core``. The handshake then waits
 for the request and the acknowledge to fall the same way.
 
-While a handshake is open, a second event of its kind is not counted. It is merged into the request
-while the request is up, and dropped while the acknowledge is up, which has the same effect, since
-the bit is already set. The handshake is open from the ``clk_core`` edge that raises the request up
-to the third ``clk_core`` edge after the sixth ``pclk`` edge after it, counting only edges strictly
-later. An event whose request rises at that edge or later is counted on its own. With ``pclk`` at
-10 ns and ``clk_core`` at 904 ps the window is 58 to 69 ``clk_core`` cycles (52.4 to 62.4 ns),
-depending on the phase of the two clocks, so two events 57 or fewer cycles apart are always counted
-once and two 69 or more cycles apart always twice. A start error's request rises two ``clk_core``
-edges after the edge that samples ``fft_start``, so the same spacings apply to the two ``fft_start``
-cycles.
+A second event of a kind whose request is still up in ``clk_core`` is merged into it and not counted
+again. An event that comes once the acknowledge has arrived in ``clk_core`` is held, and raises a new
+request as soon as the acknowledge has fallen, so it sets the bit again, also after a write-1-to-clear,
+and counts one. Further events while it is held are merged with it. An event is merged if its request
+would rise before the third ``clk_core`` edge after the third ``pclk`` edge after the request's edge,
+counting only edges strictly later, and is held if it would rise at that edge or later. With ``pclk``
+at 10 ns and ``clk_core`` at 904 ps that edge comes 25 to 36 ``clk_core`` cycles after the request
+(22.6 to 32.5 ns), depending on the phase of the two clocks, so two events 24 or fewer cycles apart
+are always counted once and two 36 or more cycles apart always twice. A start error's request rises
+two ``clk_core`` edges after the edge that samples ``fft_start``, so the same spacings apply to the
+two ``fft_start`` cycles.
 
 Interrupt
 ~~~~~~~~~
@@ -371,13 +377,20 @@ before, so it follows a flag and its enable by exactly one ``pclk`` cycle, risin
 Commit timing
 ~~~~~~~~~~~~~
 
-A commit written while the engine is locked is loaded at the engine's next frame start, in the frame
-called the commit frame, and ``COMMIT_BUSY`` falls once the commit frame's first pair has passed the
-last stage that holds a copy. A commit written while the engine waits for its first ``fft_start``
-loads and is acknowledged at once, with no ``fft_valid`` needed, so software can commit and wait for
-``COMMIT_BUSY`` to fall before it starts the stream. A commit with ``RESYNC`` also loads at once and then acts as a core reset of the
+A commit written while the engine is locked is loaded in the commit frame, the first frame whose
+first pair is taken after the request has reached the core. The request reaches the core at most 2
+``pclk`` and 3 ``clk_core`` cycles after the ``CTRL.COMMIT`` write, so a frame that starts within
+that time may or may not be the commit frame. ``COMMIT_BUSY`` falls once the commit frame's first
+pair has passed the last stage that holds a copy: the core acknowledges 15 steps after that pair is
+taken, and ``COMMIT_BUSY`` falls at the sixth ``pclk`` edge after the acknowledge.
+
+A commit written while the engine waits for its first ``fft_start`` loads and is acknowledged at once,
+with no ``fft_valid`` needed, so software can commit and wait for ``COMMIT_BUSY`` to fall before it
+starts the stream. A commit with ``RESYNC`` also loads at once and then acts as a core reset of the
 engine's frame, trace and histogram state: ``trace_valid`` and ``hist_valid`` fall, a drain in progress
-is dropped, and the engine waits for the next ``fft_start``.
+is dropped, and the engine waits for the next ``fft_start``. For either, ``COMMIT_BUSY`` falls at the
+seventh ``pclk`` edge after the edge that completes the write, so a read that completes at the eighth
+edge or later returns 0.
 
 Requests that meet
 ------------------
@@ -393,14 +406,16 @@ Requests that meet
      - ignored, ``pslverr`` = 1
    * - ``STATUS`` write-1-to-clear in the same cycle as a new event of that bit
      - the event wins and the bit stays 1
-   * - two events of one kind while the first one's handshake is open (see Status events)
+   * - two events of one kind while the first one's request is up (see Status events)
      - counted as one event; ``START_ERRORS`` counts one
+   * - an event while the acknowledge of its kind is up, before or after a ``STATUS`` write-1-to-clear
+     - held; once the handshake has ended it sets the bit again and ``START_ERRORS`` counts one
    * - commit across a core reset
      - held; it loads at once after the core leaves reset and serves as the reload. If the register
        block had already seen the acknowledge, a reload follows it (see Resets inside a commit)
    * - core reset with no commit in flight
      - a reload of the current register values follows the reset; ``COMMIT_BUSY`` is 1 from the
-       reset's end until the reload is done, and ``fft_start`` is ignored until then. Configuration
+       cycle in which ``CORE_RESET`` falls until the reload is done, and ``fft_start`` is ignored until then. Configuration
        writes during the reset are performed and carried by the reload. A reload is not sent while
        the registers hold values that a commit would refuse. ``CONFIG_ERROR`` is then set once,
        ``COMMIT_BUSY`` reads 0, and the reload follows as soon as the values are valid (see Reload
@@ -482,9 +497,9 @@ The core sees the withdrawal at most 4 ``pclk`` cycles and 3 ``clk_core`` cycles
 falls, so a commit whose commit frame starts later than that is dropped, and one whose commit frame
 started before ``presetn`` fell is loaded. In between, either outcome may be seen, never a mix. In
 every phase the registers read their reset values after the reset, ``COMMIT_BUSY`` reads 0, no
-``STATUS`` bit is set and ``irq`` stays low. An access that starts in the first ``pclk`` cycle after
-``presetn`` rises waits with ``pready`` low until the reset synchroniser releases the register block
-(see APB responses), and then completes. A new
+``STATUS`` bit is set and ``irq`` stays low. An access whose access phase includes the first or second
+``pclk`` edge after ``presetn`` rises waits with ``pready`` low (see APB responses) and completes at
+the third. A new
 commit written after the reset starts its request only once the core's old acknowledge has fallen.
 
 Reload of refused values
@@ -522,7 +537,9 @@ Resets
    * - ``presetn`` low
      - pclk
      - returns every APB register to its reset value and withdraws a waiting commit. The engine runs
-       on with its shadow copy, and its events in this time are lost.
+       on with its shadow copy. An event is lost if its request would rise before the register
+       block leaves reset (the ``pclk`` edge from which ``pready`` is high), or at the first or second
+       ``clk_core`` edge after it, while the APB reset still holds the core's requests.
 
 Versions
 --------
@@ -534,20 +551,31 @@ Versions
      - ``ID``
      - Release
      - Difference
+   * - 2 with the crossing fix
+     - 0x53504502
+     - 1.5
+     - as described on this page; a metal-only change of 1.4, the same at the ports. No register
+       tells it from 1.1, 1.2 and 1.4
    * - 2
      - 0x53504502
      - 1.1, 1.2, 1.4
-     - as described on this page; 1.4 is a new layout with spare cells, the same at the ports
+     - an event that comes while the acknowledge of its kind is up is dropped, so one that comes
+       after a write-1-to-clear can be lost. Events merge up to the third ``clk_core`` edge after the
+       sixth ``pclk`` edge after the request, 58 to 69 ``clk_core`` cycles at 10 ns. A core reset
+       can start the reload inside the reset if the core's reload wait reaches ``pclk`` one cycle
+       before its reset, and ``COMMIT_BUSY`` then reads 1 and configuration writes are refused in
+       the reset. ``LOCKED`` can read 1 with ``CORE_RESET`` for one ``pclk`` cycle as a core reset
+       starts. 1.4 is a new layout with spare cells, the same at the ports
    * - 2, 32 rows
      - 0x53504502
      - 1.3
-     - ``HIST_ROWS`` = 32: ``PARAMS`` reads 0x20, ``HIST_FRAMES`` is at least 3, and a drain is 1,024
-       beats. Software tells it from the 64-row block by ``PARAMS``.
+     - as 1.1, with ``HIST_ROWS`` = 32: ``PARAMS`` reads 0x20, ``HIST_FRAMES`` is at least 3, and a
+       drain is 1,024 beats. Software tells it from the 64-row block by ``PARAMS``.
    * - 1
      - 0x53504501
      - 1.0
-     - ``irq`` is the OR of ``STATUS[11:8] & IRQ_ENABLE[11:8]`` itself, a combinational output of
-       ``pclk`` flip-flops. It follows a flag and its enable in the same ``pclk`` cycle and can
-       glitch when one term rises as another falls.
+     - as 1.1, and ``irq`` is the OR of ``STATUS[11:8] & IRQ_ENABLE[11:8]`` itself, a combinational
+       output of ``pclk`` flip-flops. It follows a flag and its enable in the same ``pclk`` cycle and
+       can glitch when one term rises as another falls.
 
 Everything else at the ports and registers is the same in every version.

@@ -6,11 +6,13 @@ analyzer. It takes the FFT engine's spectrum, two bins per ``clk_core`` cycle, a
 detector traces and a persistence histogram. The block is hardened flat as ``tignish_spe`` on
 ASAP7 and closes at 1.10592 GHz (904 ps), the ADC's decimated complex rate. It contains about
 50,000 standard cells and six ``fakeram7_256x256`` SRAMs. The ports, registers and the outcome of
-every request that can meet another are given in the interface description (``interface.rst``).
-This description is of version 2 (release 1.1). Version 1 differs only in the ``irq`` cycle and the
-``ID`` value (section Engineering changes). Release 1.3 is a derivative of version 2 with 32 histogram
-rows and four SRAMs, on an outline of its own (section Floorplan). Release 1.4 is version 2 laid out
-again on the 64-row outline with spare cells for metal-only fixes (section Spare cells).
+every request that can meet another are given in Tignish-SPE interface. This description is of
+version 2 with the crossing fix (release 1.5). Releases 1.1 to 1.4 differ only in three crossings
+(Tignish-SPE interface, section Versions), and version 1 also in the ``irq`` cycle and the ``ID``
+value (section Engineering changes). Release 1.3 is a derivative of version 2 with 32 histogram rows
+and four SRAMs, on an outline of its own (section Floorplan). Release 1.4 is version 2 laid out again
+on the 64-row outline with spare cells for metal-only fixes (section Spare cells), and release 1.5
+takes the crossing fix on it by metal alone (section Crossing fix).
 
 Data flow
 ---------
@@ -398,7 +400,10 @@ returns the shadow registers to their defaults, and leaves the APB registers as 
 then ignores ``fft_start`` until a commit has loaded, so frame 0 after a core reset always runs on
 the register values and never on the defaults. While the core waits in this way and is out of reset,
 the register block sends the current register values as a reload, a commit with a quasi-peak
-restart. The wait crosses to ``pclk`` by a two-flop synchroniser. The reload loads about 30 to 60
+restart. The wait crosses to ``pclk`` by a two-flop synchroniser. The core sends it only once the
+register block has seen the reset, and holds its reset state until the wait is sent, so the wait
+arrives while ``STATUS.CORE_RESET`` reads 1 and the reload is owed from the cycle in which
+``CORE_RESET`` falls. The reload loads about 30 to 60
 ``clk_core`` cycles after the reset ends, for the crossings both ways.
 
 A commit in flight across the reset is held, and the core loads it a few cycles after the reset
@@ -443,17 +448,24 @@ Crossings
      - held stable from request to acknowledge, qualified by the synchronised request
    * - status events (start error, overrun, drain done)
      - clk_core to pclk
-     - one four-phase handshake each, which takes in a second event of its kind while open (Tignish-SPE
-       interface, section Status events)
+     - one four-phase handshake each. A second event of its kind merges while the request is up and
+       is held while the acknowledge is up (Tignish-SPE interface, section Status events)
    * - core in reset, engine locked, waiting for a reload
      - clk_core to pclk
-     - two-flop synchronisers
+     - two-flop synchronisers, the wait sent from a register of its own
    * - APB in reset
      - pclk to clk_core
      - two-flop synchroniser
 
 Each domain's reset state is synchronised into the other, so a reset of one side alone never reads
-as a request, an acknowledge or a status event. Crossing paths are bounded by one ``clk_core``
+as a request, an acknowledge or a status event.
+
+Two signals that change at one ``clk_core`` edge and cross through synchronisers of their own can
+reach ``pclk`` one cycle apart in either order, so the register block never combines such a pair
+unless their order is fixed. A core reset sets the core's reset state and its reload wait at one
+edge, and the reload wait is therefore sent only after the register block's sighting of the reset
+has come back, which orders the two. It clears ``LOCKED`` at that edge too, and ``STATUS`` reads
+``LOCKED`` as 0 while ``CORE_RESET`` is 1. Crossing paths are bounded by one ``clk_core``
 period with ``set_max_delay -ignore_clock_latency``.
 
 ``irq`` leaves the block for the chip's interrupt controller, which runs on another clock. It is the
@@ -970,3 +982,31 @@ since a metal-only change cannot add a diode. A long new net then takes a spare 
 The fix's sign-off holds the base layers (every cell and its place, fill included), ports, pins, pin
 order and outline to the base's final database, and checks equivalence with the synthesis of the RTL
 that the fix implements, which for a trial that keeps the function is the base's own.
+
+Crossing fix
+~~~~~~~~~~~~
+
+Release 1.5 is version 2 with the crossing fix, made on the base by metal alone. The RTL change is
+a patch in ``fix/`` on version 2's sources, and the change list ``fix/changes.txt`` builds it from
+22 spares in six tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Tiles
+     - Spares
+   * - pending start error, overrun and drain-done events, with the request's OR widened by them
+     - 10,2 10,3 11,2
+     - three ``SDFHx1``, three ``OR2x2``, three ``AOI22x1``, three ``AND2x2``, a ``NAND2x1`` for the
+       shared reset term and one for the drain's event
+   * - reload wait register, and the held core reset kept until the wait is sent
+     - 9,3 9,4
+     - an ``SDFHx1``, two ``NAND2x1``, two ``NOR2x1``, an ``OR2x2`` and an ``INVx2``
+   * - ``LOCKED`` read as 0 while ``CORE_RESET`` reads 1
+     - 9,2
+     - an ``OR2x2``
+
+The four spare flip-flops are on ``clk_core`` leaves, and each keeps its place on its scan chain,
+whose next scan input its output still drives. The spares of tiles 9,2 and 9,3 are used for their
+gates only, so their ``pclk`` flip-flops stay unused. Every other spare stays tied.
