@@ -377,7 +377,8 @@ readback_liberty = $(foreach lib,$(call asap7_liberty,$(1),$(LAYOUT_VT)),$(if $(
 
 # views of the five releases: 1.0's in build/flow/views, the ECO's in build/eco/flow/views, the grade's in
 # build/grade/flow/views, the derivative's in build/rows32/flow/views and the base's in build/base/flow/views
-views: $(VIEWS)/README $(if $(ECO_STAGE)$(GRADE_STAGE)$(ROWS32_STAGE)$(BASE_STAGE),,eco-views grade-views rows32-views base-views)
+views: $(VIEWS)/README $(if $(ECO_STAGE)$(GRADE_STAGE)$(ROWS32_STAGE)$(BASE_STAGE),,eco-views grade-views rows32-views base-views \
+  fix-views)
 
 eco-views: eco
 	$(ECO_MAKE) views
@@ -1074,7 +1075,7 @@ trial-signoff: trial
 
 # release 1.5, the fix: the base's routed database takes the crossing fix by metal alone with the change list
 # fix/changes.txt, and is judged against the synthesis of the fixed RTL
-.PHONY: fix fix-synth fix-checks
+.PHONY: fix fix-synth fix-checks fix-views
 
 FIX_MAKE = $(MAKE) --no-print-directory BASE_STAGE=1 TRIAL_STAGE=1 FIX_STAGE=1 BUILD=$(FIX)/flow \
   DESIGN_JSON=$(FIX_SRC)/design.json
@@ -1084,6 +1085,11 @@ fix-synth: $(FIX)/design.json
 
 fix: base fix-synth
 	$(FIX_MAKE) final
+
+# the fix keeps the base's footprint and pins, so its abstract must equal the base's
+fix-views: fix base-views
+	$(FIX_MAKE) views
+	$(FIX_MAKE) lef-compare REFERENCE_LEF=$(BASE)/flow/views/$(TOP).lef
 
 # the fix's own checks, each a make of its own so that all of them run
 FIX_OWN_CHECKS := scan-sim reset-sim crossing-sim clock-check cell-check pin-check driver-check fpcheck-final

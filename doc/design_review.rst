@@ -470,3 +470,58 @@ Rows R46 and R47 are gaps in the project's own checks. None of them changes the 
        files).
      - ``make compare-cases`` (a register moved in the base's final DEF, its GDS outline on another
        layer, a missing placed DEF)
+
+After release 1.4 the crossings of version 2 were read for two signals that change at one edge, cross
+apart and are combined on the other side, and the sign-off allowances and the interface against what
+they claim. Rows R48 to R50 change the RTL and are mended in release 1.5 alone, by metal on the base's
+spares. Rows R51 and R52 change no RTL or layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R48
+     - With the engine locked, a start error at pair 41, ``STATUS`` = 0x100 written with ``pstrb``
+       0x2 one or two ``pclk`` edges after ``START_ERROR`` sets, and a start error at pair 42 just
+       after the write: ``START_ERROR`` 0, ``START_ERRORS`` 0 and ``irq`` low, since an event that
+       met a raised acknowledge was dropped.
+     - major
+     - An event that meets a raised acknowledge is held and raises a new request once the acknowledge
+       has fallen. The merge window is restated (Tignish-SPE interface, section Status events).
+     - ``clear`` and ``merge`` in ``make directed-sim``; ``make directed-cases`` fails both on
+       version 2's RTL
+   * - R49
+     - A core reset with no commit in flight, where the reload wait reaches ``pclk`` one cycle before
+       the core's reset state: the reload starts inside the reset, ``STATUS`` reads 0x3 and a
+       ``TRACE_FRAMES`` write in the reset gets ``pslverr`` and is lost.
+     - major
+     - The core sends the wait only once the register block has seen its reset, and holds its reset
+       state until the wait is sent, so the wait arrives inside ``CORE_RESET`` and the reload is owed
+       from the cycle in which ``CORE_RESET`` falls.
+     - ``reset_order`` and ``measure`` in ``make directed-sim``, and ``commit_reset`` in ``make
+       crossing-sim``; ``make directed-cases`` fails ``reset_order`` on version 2's RTL
+   * - R50
+     - A core reset of the locked engine, where ``CORE_RESET`` reaches ``pclk`` one cycle before
+       ``LOCKED`` falls: one ``STATUS`` read shows 0x6, the engine locked in reset.
+     - minor
+     - ``STATUS`` reads ``LOCKED`` as 0 while ``CORE_RESET`` reads 1.
+     - ``locked_reset`` in ``make directed-sim``; ``make directed-cases`` fails it on version 2's RTL
+   * - R51
+     - The structure allowances named the whole ``prdata`` and ``pwdata`` buses, so a register field
+       whose read or write path was lost would have passed the structure check.
+     - minor
+     - They name ``prdata`` bits 21, 23, 26, 27, 29 and 31 and ``pwdata`` bits 31 to 21.
+     - sign-off's structure check on releases 1.0 to 1.5 (run R32)
+   * - R52
+     - Eleven statements of the interface and notes left a reader to guess: the reset edges, the first
+       ready access after ``presetn``, the end of a drain, a cut drain, the ``CTRL`` flags at rest, a
+       start error with the clear, the reload's start after a core reset, the commit frame, the
+       commit's bounds, when a drain has finished for a swap, and the events lost in an APB reset.
+     - minor
+     - Each is stated where a reader looks for it, with the design's figures.
+     - ``measure`` in ``make directed-sim`` for the ``pready``, commit and event figures

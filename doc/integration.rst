@@ -847,3 +847,20 @@ outline to the base (run R27 tried it with a repeater and a flip-flop). A spare 
 it serves costs about 35 ps a connection at SS in the band, so a fix suits ``pclk`` logic and
 ``clk_core`` paths with 100 ps of slack or more; above the band only ``pclk`` fixes fit. A spare
 flip-flop that ends a chain must not become a synchroniser's first stage.
+
+Crossing fix 1.5
+----------------
+
+Release 1.5 is the base with the crossing fix (specification, section Crossing fix), made by metal
+and vias alone. Its cells, places, fill, ports, pin shapes, pin order and outline are the base's, as
+sign-off's frozen check finds against the base's final database, so a chip that placed the base
+can take it with a change of its metal masks. ``ID`` still reads 0x53504502, and no register tells
+1.5 from the base. What a driver sees differently is in Tignish-SPE interface, section Versions.
+
+The fix takes 22 spares into use and routes 45 nets again. The scan chains keep their order and
+length, and the four spare flip-flops that the fix uses (``spare_10_2_SDFHx1_0``,
+``spare_10_3_SDFHx1_0``, ``spare_11_2_SDFHx1_0`` and ``spare_9_4_SDFHx1_0``) now capture the
+function's values, so a pattern set of the base must be regenerated for their bits. Sign-off of the
+record run gives the base's worst slacks, setup +25.1 ps at SS and hold +13.5 ps at FF, and its
+power, 67.48 mW, within rounding. The views are built by ``make views`` as for the other releases, in
+``build/fix/flow/views``, and the abstract must equal the base's (``make fix-views``).

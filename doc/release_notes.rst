@@ -40,6 +40,11 @@ runs (Runs, section Releases).
      - 904 ps
      - 9bc26b5
      - R29
+   * - 1.5
+     - version 2 with the crossing fix, by metal alone on the 1.4 base
+     - 904 ps
+     - 0f7bfa4
+     - R33
 
 Release 1.0
 -----------
@@ -169,6 +174,42 @@ The placed and routed pictures are ``doc/images/rows32_placed.png`` and
 ``doc/images/rows32_routed.png``, drawn by ``make image`` and ``make routed-image`` in the
 derivative's make. The commits after the release change documents and run records, and nothing that
 is built or run.
+
+Release 1.5
+-----------
+
+Release 1.5 is version 2 with the crossing fix, made on the base's routed database by metal and vias
+alone. It is commit 0f7bfa4, and its release run is R33. Releases 1.0 to 1.4 do not carry the fix,
+and release 1.5 is the only one that does.
+
+The fix mends three crossings of version 2 (specification, section Crossings). A status event that
+meets a raised acknowledge is held and raises a new request once the acknowledge has fallen, so an
+event after a ``STATUS`` write-1-to-clear is no longer lost and the merge window ends at the third
+``clk_core`` edge after the third ``pclk`` edge. The core sends its reload wait only once the register
+block has seen its reset, and holds its reset state until the wait is sent, so a reload can no longer
+start inside a core reset, and it is owed from the cycle in which ``CORE_RESET`` falls. ``LOCKED``
+reads 0 while ``CORE_RESET`` reads 1. ``ID`` is unchanged. The interface's Versions section gives what
+releases 1.0 to 1.4 do instead.
+
+The RTL change is a patch in ``fix/`` on version 2's sources, which ``make fix-src`` applies to a copy
+in ``build/fix/src``, and ``make fix-synth`` synthesizes the copy for the equivalence check. The change
+list ``fix/changes.txt`` takes 22 spares into use, and the metal-only stage (``make fix``, the fix's
+own make ``FIX_STAGE=1 BUILD=build/fix/flow``) routes 45 nets again with no cell added, removed, moved
+or resized. The sign-off configuration ``signoff/tignish_spe_fix.toml`` holds the base layers, ports,
+pins, pin order and outline to the base's final database. The first form of the fix and the runs that
+failed on it are run R32, with the record run.
+
+The crossing list of sign-off named the register that sends the reload wait for every release, and
+that entry moved to an include of releases 1.0 to 1.4. The ``prdata`` and ``pwdata`` allowances of the
+structure check now name the bits that their reasons cover, for every release. Neither change alters
+a netlist or a layout of releases 1.0 to 1.4.
+
+In a clean checkout of the release commit, ``make signoff RELEASE=1`` rebuilt releases 1.0 to 1.4,
+built the fix and ran the whole ``signoff run signoff/tignish_spe_fix.toml`` with the fix's own checks
+(run R33).
+
+The routed picture with the spares in use marked is ``doc/images/fix_routed.png``, drawn by ``make
+routed-image`` in the fix's make.
 
 Release 1.4
 -----------

@@ -367,6 +367,20 @@ this table, named by their titles, give the paths, the cause and the fix.
      - 0
      - 7,597
      - Interface corrections, spare clock count and the base in the release comparison
+   * - R32
+     - 9e4a467 to 149dd84
+     - release 1.5's crossing fix on the base by metal alone: the first form failed the crossing
+       list, equivalence (an inverter rewired) and 15 of 52 crossing runs (a reset-end gap); the
+       second took 22 spares, routed 45 nets again and passed its own checks and the record run,
+       SIGNOFF PASS with 29 checks; directed runs 0 of 78 failed, 0 of 10 cases missed; structure
+       passing on 1.0 to 1.4 with the narrowed allowances
+     - +25.1
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 7,597 (22 spares in use)
+     - Release 1.5: crossing fix by metal alone
 
 Releases
 --------
@@ -392,3 +406,6 @@ Releases
    * - 1.4
      - 9bc26b5
      - Release 1.4
+   * - 1.5
+     - 0f7bfa4
+     - Release 1.5
