@@ -118,6 +118,12 @@ bound, the third ``clk_core`` edge after the third ``pclk`` edge (25 to 36 cycle
 641``) and passes on the second, with ``COMMIT_BUSY`` up in the cycle in which ``CORE_RESET`` falls
 in 40 of 40 phases at every clocking.
 
+A copy of the bench with one added line that prints when the shadow registers load, not kept in
+the project, ran ``reset_order`` on the fix at 10.0 ns from 0.0, 3.217 and 5.876 ns, at 9.7 ns from 1.3
+ns and at 10.3 ns from 6.6 ns. The reload loaded 41 to 53 ``clk_core`` cycles after ``rst_core_n``
+rose in the passes without a hold or with a hold inside the reset, and up to 61 and 64 cycles at 9.7
+and 10.3 ns in the passes that hold a synchroniser after the reset's end.
+
 Structure allowances
 --------------------
 
