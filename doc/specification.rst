@@ -404,8 +404,8 @@ restart. The wait crosses to ``pclk`` by a two-flop synchroniser. The core sends
 register block has seen the reset, and holds its reset state until the wait is sent, so the wait
 arrives while ``STATUS.CORE_RESET`` reads 1 and the reload is owed from the cycle in which
 ``CORE_RESET`` falls. The reload loads 41 to 53 ``clk_core`` cycles after ``rst_core_n`` rises, for
-the crossings both ways, and up to 64 where a synchroniser resolves one ``pclk`` cycle late (run R32, at five of the crossing
-clockings).
+the crossings both ways, and up to 64 where a synchroniser resolves one ``pclk`` cycle late (run R32,
+at five of the crossing clockings).
 
 A commit in flight across the reset is held, and the core loads it a few cycles after the reset
 ends. It carries the current register values, since configuration writes are refused while it is
