@@ -645,21 +645,22 @@ crossing-sim:
 
 # directed runs at the crossing clockings. directed-sim runs them on the fixed RTL (release 1.5): the merge window,
 # a commit written as a held reload starts, an event after a status clear, the order of the core reset's
-# crossings, LOCKED across a core reset, and the figures of the crossings. directed-cases runs the merge run with
-# its rule one edge off and with the start error request one edge late, and the reload run expecting the commit
-# served, on the fixed RTL; and the runs of the two faults and the merge run on version 2's RTL. Each must fail
-# for its reason.
+# crossings with valid and with refused values, LOCKED across a core reset, and the figures of the crossings.
+# directed-cases runs the merge run with its rule one edge off and with the start error request one edge late,
+# and the reload run expecting the commit served, on the fixed RTL; and the runs of version 2's faults and the
+# merge run on version 2's RTL. Each must fail for its reason.
 .PHONY: directed-sim directed-cases
 
 DIRECTED_DIR := $(FIX)/sim/directed
 DIRECTED_V2_DIR := $(ECO)/sim/directed
-DIRECTED_RUNS := merge reload clear reset_order locked_reset measure
+DIRECTED_RUNS := merge reload clear reset_order reset_order_refused locked_reset measure
 DIRECTED_VARIANTS := pclk2 pclk4 core2 core4 latency3 served
-DIRECTED_V2_RUNS := clear reset_order locked_reset merge
+DIRECTED_V2_RUNS := clear reset_order reset_order_refused locked_reset merge
 directed_args_merge := +test=merge
 directed_args_reload := +test=reload
 directed_args_clear := +test=clear
 directed_args_reset_order := +test=reset_order
+directed_args_reset_order_refused := +test=reset_order_refused
 directed_args_locked_reset := +test=locked_reset
 directed_args_measure := +test=measure
 directed_args_pclk2 := +test=merge +pclk_edges=2
@@ -677,6 +678,8 @@ directed_reason_served := got pslverr 1, expected 0
 directed_reason_clear := the start error after the clear was lost
 directed_reason_reset_order := a reload started inside the core reset
 directed_also_reset_order := passes failed: u_core_reset_sync held inside the reset$$
+directed_reason_reset_order_refused := CONFIG_ERROR was set inside the core reset
+directed_also_reset_order_refused := passes failed: u_core_reset_sync held inside the reset$$
 directed_reason_locked_reset := reads LOCKED 1 with CORE_RESET 1
 directed_also_locked_reset := passes failed: u_locked_sync held
 directed_reason_merge := rule predicts

@@ -352,14 +352,17 @@ module handshake_tb;
     end
   end
 
-  // The start error request, COMMIT_BUSY and the reload's start are read inside the design. The request
-  // edges check the latency that the merge rule starts from, COMMIT_BUSY is only printed, and the reload's
-  // start is checked in the core reset order run. A change is seen at the edge after the one that made it.
+  // The start error request, COMMIT_BUSY, the reload's start and the set term of CONFIG_ERROR are read inside
+  // the design. The request edges check the latency that the merge rule starts from, COMMIT_BUSY is only
+  // printed, and the reload's start and the set term are checked in the core reset order runs. A change is
+  // seen at the edge after the one that made it. The set term is counted rather than the flag's rises,
+  // because a second set while the flag is still 1 shows no rise.
   int request_rises [$];
   bit request_before;
   int busy_changes [$];
   bit busy_before;
   int reload_starts [$];
+  int config_error_sets [$];
 
   always @(negedge clk_core) begin
     if (dut.u_cdc.event_req_c[0] === 1'b1 && !request_before) begin
@@ -376,6 +379,9 @@ module handshake_tb;
     busy_before = dut.u_apb.commit_busy === 1'b1;
     if (dut.u_apb.reload_start === 1'b1) begin
       reload_starts.push_back(pclk_times.size() - 1);
+    end
+    if (dut.u_apb.status_set[2] === 1'b1 && dut.u_apb.rst !== 1'b1) begin
+      config_error_sets.push_back(pclk_times.size() - 1);
     end
     if (dut.u_apb.commit_accept === 1'b1) begin
       commit_accepts.push_back(pclk_times.size() - 1);
@@ -1102,6 +1108,8 @@ module handshake_tb;
   // trace interval is measured on a stream. The core reset and the reload wait cross to pclk on two
   // synchronisers. Each pass holds one first stage across one pclk edge at its input's change inside the
   // reset or after the reset's end, so that its synchroniser resolves one edge late, or holds none.
+  // The refused run writes TRACE_FRAMES with 0 before the reset instead. The held reload must set CONFIG_ERROR
+  // once, after the reset, and TRACE_FRAMES = 2 written 60 pclk cycles after its clear must start the reload.
   localparam int ORDER_PASSES = 5;
   localparam int ORDER_SYNC [ORDER_PASSES] = '{NO_SYNC, CORE_RESET_SYNC, RELOAD_WAIT_SYNC, CORE_RESET_SYNC, RELOAD_WAIT_SYNC};
   localparam bit ORDER_AT_END [ORDER_PASSES] = '{0, 0, 0, 1, 1};
@@ -1114,19 +1122,26 @@ module handshake_tb;
     repeat (4) @(negedge pclk);
   endtask
 
-  task automatic reset_order();
+  task automatic reset_order(input bit refused);
     logic [31:0] status;
     logic [31:0] status_inside;
+    logic [31:0] status_after;
     logic [31:0] value;
     longint reset_ps;
     longint release_ps;
     int reloads_inside;
     int reloads_after;
+    int sets_inside;
+    int sets_after;
+    int write_edge;
+    int polls;
     string failed;
     int failures;
     int errors_before;
     string pass_name;
     string held;
+    string set_edges;
+    string reload_edges;
 
     failures = 0;
     for (int pass = 0; pass < ORDER_PASSES; pass++) begin
@@ -1136,8 +1151,13 @@ module handshake_tb;
       stream_on = 0;
       core_ticks(20);
       apb_reset();
+      if (refused) begin
+        apb_write(TRACE_FRAMES, 0, 0);
+        apb_write(STATUS, 32'h400, 0);
+      end
       hold_edges.delete();
       reload_starts.delete();
+      config_error_sets.delete();
       hold_sync = ORDER_SYNC[pass];
       hold_armed = ORDER_SYNC[pass] != NO_SYNC && !ORDER_AT_END[pass];
 
@@ -1146,11 +1166,13 @@ module handshake_tb;
       reset_ps = now_ps();
       wait_until(reset_ps + 200000);
       apb_read(STATUS, status_inside);
-      if (status_inside[COMMIT_BUSY] !== 1'b0 || status_inside[CORE_RESET] !== 1'b1) begin
-        report_error($sformatf("%s: STATUS %h 200 ns into the core reset, COMMIT_BUSY 0 and CORE_RESET 1 expected", pass_name,
-                               status_inside));
+      if (status_inside[COMMIT_BUSY] !== 1'b0 || status_inside[CORE_RESET] !== 1'b1 || status_inside[CONFIG_ERROR] !== 1'b0) begin
+        report_error($sformatf("%s: STATUS %h 200 ns into the core reset, COMMIT_BUSY 0, CORE_RESET 1 and CONFIG_ERROR 0 expected",
+                               pass_name, status_inside));
       end
-      apb_write(TRACE_FRAMES, 2, 0);
+      if (!refused) begin
+        apb_write(TRACE_FRAMES, 2, 0);
+      end
       wait_until(reset_ps + 1000000);
       @(negedge clk_core);
       rst_core_n <= 1'b1;
@@ -1167,19 +1189,51 @@ module handshake_tb;
                          (pclk_times[hold_edges[0]] - (ORDER_AT_END[pass] ? release_ps : reset_ps)) / 1000,
                          ORDER_AT_END[pass] ? "end" : "start");
       end
-      apb_read(TRACE_FRAMES, value);
-      if (value !== 32'h2) begin
-        report_error($sformatf("%s: TRACE_FRAMES reads %0d 1 us after the reset, 2 was written in it", pass_name, value));
-      end
-      apb_read(STATUS, status);
-      if (status[COMMIT_BUSY] !== 1'b0 || status[CORE_RESET] !== 1'b0) begin
-        report_error($sformatf("%s: STATUS %h 1 us after the reset", pass_name, status));
+
+      // refused values: CONFIG_ERROR set once, the reload held back until TRACE_FRAMES is valid
+      status_after = '0;
+      write_edge = -1;
+      if (refused) begin
+        apb_read(STATUS, status_after);
+        if (status_after[CONFIG_ERROR] !== 1'b1 || status_after[COMMIT_BUSY] !== 1'b0 || status_after[CORE_RESET] !== 1'b0) begin
+          report_error($sformatf("%s: STATUS %h 1 us after the reset with TRACE_FRAMES 0, CONFIG_ERROR 1 and COMMIT_BUSY 0 expected",
+                                 pass_name, status_after));
+        end
+        apb_write(STATUS, 32'h400, 0);
+        repeat (60) @(negedge pclk);
+        apb_read(STATUS, status);
+        if (status[CONFIG_ERROR] !== 1'b0 || status[COMMIT_BUSY] !== 1'b0) begin
+          report_error($sformatf("%s: STATUS %h 60 pclk cycles after the clear, the held reload set CONFIG_ERROR again or went busy",
+                                 pass_name, status));
+        end
+        apb_write(TRACE_FRAMES, 2, 0);
+        write_edge = access_edge;
+        apb_read(STATUS, status);
+        if (status[COMMIT_BUSY] !== 1'b1) begin
+          report_error($sformatf("%s: STATUS %h after TRACE_FRAMES = 2, COMMIT_BUSY 1 expected", pass_name, status));
+        end
+        polls = 0;
+        do begin
+          apb_read(STATUS, status);
+          polls++;
+        end while (status[COMMIT_BUSY] !== 1'b0 && polls < 32);
       end
 
-      // the reload: sent once, after the reset
+      apb_read(TRACE_FRAMES, value);
+      if (value !== 32'h2) begin
+        report_error($sformatf("%s: TRACE_FRAMES reads %0d after the reset, 2 was written", pass_name, value));
+      end
+      apb_read(STATUS, status);
+      if (status[COMMIT_BUSY] !== 1'b0 || status[CORE_RESET] !== 1'b0 || status[CONFIG_ERROR] !== 1'b0) begin
+        report_error($sformatf("%s: STATUS %h after the reset and the reload", pass_name, status));
+      end
+
+      // the reload: sent once, after the reset, and with refused values only after the write
       reloads_inside = 0;
       reloads_after = 0;
+      reload_edges = "";
       foreach (reload_starts[n]) begin
+        reload_edges = {reload_edges, $sformatf(" %0d", reload_starts[n])};
         if (pclk_times[reload_starts[n]] < release_ps) begin
           reloads_inside++;
           report_error($sformatf("%s: a reload started inside the core reset, at pclk edge %0d, %0d ns after its start",
@@ -1187,11 +1241,35 @@ module handshake_tb;
         end
         else begin
           reloads_after++;
+          if (reload_starts[n] <= write_edge) begin
+            report_error($sformatf("%s: a reload started at pclk edge %0d, before the write of TRACE_FRAMES = 2 at edge %0d",
+                                   pass_name, reload_starts[n], write_edge));
+          end
         end
       end
       if (reloads_inside + reloads_after != 1) begin
         report_error($sformatf("%s: %0d reloads inside the reset and %0d after it, one expected", pass_name, reloads_inside,
                                reloads_after));
+      end
+
+      // CONFIG_ERROR: set once after the reset with refused values, never with valid ones
+      sets_inside = 0;
+      sets_after = 0;
+      set_edges = "";
+      foreach (config_error_sets[n]) begin
+        set_edges = {set_edges, $sformatf(" %0d", config_error_sets[n])};
+        if (pclk_times[config_error_sets[n]] < release_ps) begin
+          sets_inside++;
+          report_error($sformatf("%s: CONFIG_ERROR was set inside the core reset, at pclk edge %0d, %0d ns after its start",
+                                 pass_name, config_error_sets[n], (pclk_times[config_error_sets[n]] - reset_ps) / 1000));
+        end
+        else begin
+          sets_after++;
+        end
+      end
+      if (sets_inside + sets_after != (refused ? 1 : 0)) begin
+        report_error($sformatf("%s: %0d CONFIG_ERROR sets inside the reset and %0d after it, at pclk edges%s; %s expected",
+                               pass_name, sets_inside, sets_after, set_edges, refused ? "one" : "none"));
       end
 
       // the trace interval on the engine after the reset
@@ -1214,15 +1292,24 @@ module handshake_tb;
           break;
         end
       end
-      $display("%s: %s: %s; STATUS in the reset %h, TRACE_FRAMES %0d, reloads %0d inside and %0d after, dumps every %0d frames",
-               label, pass_name, held == "" ? "no hold" : held, status_inside, value, reloads_inside, reloads_after,
-               trace_starts.size() > 1 ? (trace_starts[1] - trace_starts[0]) / PAIRS : 0);
+      if (refused) begin
+        $display("%s: %s: %s; STATUS in the reset %h and after it %h, CONFIG_ERROR sets %0d inside and %0d after (pclk edges%s), TRACE_FRAMES = 2 at pclk edge %0d, reloads %0d inside and %0d after (pclk edges%s), dumps every %0d frames",
+                 label, pass_name, held == "" ? "no hold" : held, status_inside, status_after, sets_inside, sets_after,
+                 set_edges, write_edge, reloads_inside, reloads_after, reload_edges,
+                 trace_starts.size() > 1 ? (trace_starts[1] - trace_starts[0]) / PAIRS : 0);
+      end
+      else begin
+        $display("%s: %s: %s; STATUS in the reset %h, TRACE_FRAMES %0d, reloads %0d inside and %0d after, CONFIG_ERROR sets %0d, dumps every %0d frames",
+                 label, pass_name, held == "" ? "no hold" : held, status_inside, value, reloads_inside, reloads_after,
+                 sets_inside + sets_after, trace_starts.size() > 1 ? (trace_starts[1] - trace_starts[0]) / PAIRS : 0);
+      end
       if (errors != errors_before) begin
         failed = failures == 0 ? pass_name : {failed, "; ", pass_name};
         failures++;
       end
     end
-    $display("%s: core reset order: %0d of %0d passes failed: %s", label, failures, ORDER_PASSES, failures == 0 ? "none" : failed);
+    $display("%s: core reset order%s: %0d of %0d passes failed: %s", label, refused ? " with TRACE_FRAMES 0" : "", failures,
+             ORDER_PASSES, failures == 0 ? "none" : failed);
   endtask
 
   // run 5: a core reset of the locked engine clears LOCKED and sets CORE_RESET at one clk_core edge, and the two
@@ -1761,7 +1848,10 @@ module handshake_tb;
       clear_then_event();
     end
     if (test_name == "reset_order" || test_name == "all") begin
-      reset_order();
+      reset_order(0);
+    end
+    if (test_name == "reset_order_refused" || test_name == "all") begin
+      reset_order(1);
     end
     if (test_name == "locked_reset" || test_name == "all") begin
       locked_reset();
@@ -1770,7 +1860,8 @@ module handshake_tb;
       measure();
     end
     if (test_name != "merge" && test_name != "reload" && test_name != "clear" && test_name != "reset_order"
-        && test_name != "locked_reset" && test_name != "measure" && test_name != "all") begin
+        && test_name != "reset_order_refused" && test_name != "locked_reset" && test_name != "measure"
+        && test_name != "all") begin
       report_error($sformatf("no run named %s", test_name));
     end
 
