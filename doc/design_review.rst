@@ -503,8 +503,9 @@ spares. Rows R51 and R52 change no RTL or layout.
      - The core sends the wait only once the register block has seen its reset, and holds its reset
        state until the wait is sent, so the wait arrives inside ``CORE_RESET`` and the reload is owed
        from the cycle in which ``CORE_RESET`` falls.
-     - ``reset_order`` and ``measure`` in ``make directed-sim``, and ``commit_reset`` in ``make
-       crossing-sim``; ``make directed-cases`` fails ``reset_order`` on version 2's RTL
+     - ``reset_order``, ``reset_order_refused`` and ``measure`` in ``make directed-sim``, and
+       ``commit_reset`` in ``make crossing-sim``; ``make directed-cases`` fails both ``reset_order``
+       runs on version 2's RTL
    * - R50
      - A core reset of the locked engine, where ``CORE_RESET`` reaches ``pclk`` one cycle before
        ``LOCKED`` falls: one ``STATUS`` read shows 0x6, the engine locked in reset.

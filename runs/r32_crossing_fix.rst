@@ -118,6 +118,22 @@ bound, the third ``clk_core`` edge after the third ``pclk`` edge (25 to 36 cycle
 641``) and passes on the second, with ``COMMIT_BUSY`` up in the cycle in which ``CORE_RESET`` falls
 in 40 of 40 phases at every clocking.
 
+The run ``reset_order_refused`` (commit ff448c8) repeats the five hold orders with ``TRACE_FRAMES``
+= 0 and counts the pclk edges at which ``CONFIG_ERROR``'s set term is high. On the fix it passes at
+every clocking with one set after the reset. On version 2 the pass that holds ``u_core_reset_sync``
+at the reset's start fails at every clocking: ``CONFIG_ERROR was set inside the core reset, at pclk
+edge 667, 29 ns after its start`` and ``1 CONFIG_ERROR sets inside the reset and 1 after it``. With
+its count check inverted once it failed at 13 of 13 clockings. After it, ``make directed-sim`` ran 91
+runs with 0 failed and ``make directed-cases`` 11 cases with 0 missed.
+
+A hold keeps a first stage across the first ``pclk`` edge after its input changes, however long after
+the change that edge comes. In the pass that holds ``u_reload_wait_sync`` after the reset's end, the
+wait changes one ``clk_core`` cycle before the held reset clears, so the hold can model an arrival a
+whole cycle later than a synchroniser can resolve. A probe not kept in the project then saw
+``COMMIT_BUSY`` rise one ``pclk`` cycle after ``CORE_RESET`` fell at 10.0 ns from 3.217 ns and 10.3 ns
+from 6.6 ns. The bench does not check the reset's end in that pass, and a hold limited to edges that
+come within a resolution window of the change was not written.
+
 A copy of the bench with one added line that prints when the shadow registers load, not kept in
 the project, ran ``reset_order`` on the fix at 10.0 ns from 0.0, 3.217 and 5.876 ns, at 9.7 ns from 1.3
 ns and at 10.3 ns from 6.6 ns. The reload loaded 41 to 53 ``clk_core`` cycles after ``rst_core_n``
