@@ -13,6 +13,23 @@ the engine locked in reset. The fix is a patch on version 2's RTL (``fix/rtl.pat
 list on the base's routed database (``fix/changes.txt``), commits 9e4a467 to 187f0ca, run in the
 working build on 8 threads.
 
+The other pairs that one edge changes and that cross apart were read in the RTL and left, since
+nothing combines them without a fixed order:
+
+- ``presetn`` withdraws the commit request one ``pclk`` cycle before the configuration returns to its
+  defaults, and the core sees the withdrawal within three ``clk_core`` cycles, so it loads all of a
+  commit or none of it.
+- The three event bits have a handshake and a flag each. ``irq`` is their OR, which rises in either
+  order.
+- A core reset clears the commit acknowledge and sets the held reset at one edge. The register block
+  uses the acknowledge only in its handshake, and with the fix the reload wait arrives only inside
+  ``CORE_RESET``.
+- In ``clk_core`` the APB reset clears the requests and pending events for as long as it is up, and
+  the register block holds the request synchroniser in its own reset, so an acknowledge that falls
+  first raises nothing.
+- A ``RESYNC`` commit clears ``LOCKED`` two ``clk_core`` edges after the acknowledge rises, and
+  ``COMMIT_BUSY`` falls only after the acknowledge's round trip, so ``LOCKED`` reads 0 by then.
+
 First form and what failed
 --------------------------
 
