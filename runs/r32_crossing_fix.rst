@@ -27,7 +27,7 @@ nothing combines them without a fixed order:
 - In ``clk_core`` the APB reset clears the requests and pending events for as long as it is up, and
   the register block holds the request synchroniser in its own reset, so an acknowledge that falls
   first raises nothing.
-- A ``RESYNC`` commit clears ``LOCKED`` two ``clk_core`` edges after the acknowledge rises, and
+- A ``RESYNC`` commit clears ``LOCKED`` one ``clk_core`` edge after the acknowledge rises, and
   ``COMMIT_BUSY`` falls only after the acknowledge's round trip, so ``LOCKED`` reads 0 by then.
 
 First form and what failed
