@@ -205,8 +205,16 @@ structure check now name the bits that their reasons cover, for every release. N
 a netlist or a layout of releases 1.0 to 1.4.
 
 In a clean checkout of the release commit, ``make signoff RELEASE=1`` rebuilt releases 1.0 to 1.4,
-built the fix and ran the whole ``signoff run signoff/tignish_spe_fix.toml`` with the fix's own checks
-(run R33).
+built the fix (``make fix``) and ran the whole ``signoff run signoff/tignish_spe_fix.toml`` with the
+fix's own checks and the floorplan check on the final database with the spares in use. Sign-off gave
+``SIGNOFF PASS`` under the release bars for all six releases (30 checks for the fix, among them its
+record against R32, its goals with no cell added, removed, moved or resized, and its frozen base
+layers, ports, pins, pin order and outline against the base), and all 56 steps passed in 148
+minutes. Releases 1.0 to 1.4 came out equal to the working build of R32 (``make compare-releases``,
+0 of 21 files differ). CI passed on a clean clone of commit fc37e85, which adds ``make fix-views``
+and documents to the release commit (27 steps in 23 min 37 s, beside the release run). ``make views``
+built and checked the views of all six releases in the release run's build, and the fix's LEF
+abstract equals the base's.
 
 The routed picture with the spares in use marked is ``doc/images/fix_routed.png``, drawn by ``make
 routed-image`` in the fix's make.

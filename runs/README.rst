@@ -381,6 +381,18 @@ this table, named by their titles, give the paths, the cause and the fix.
      - 0
      - 7,597 (22 spares in use)
      - Release 1.5: crossing fix by metal alone
+   * - R33
+     - 0f7bfa4
+     - release 1.5: ``make signoff RELEASE=1`` from a clean checkout, 1.0 to 1.4 and the fix, SIGNOFF
+       PASS for all six, 0 of 56 steps failed; 1.0 to 1.4 equal to R32's build, the fix equal to its
+       record run
+     - +25.1 (fix)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 7,597; die 45,387 um2
+     - Release 1.5
 
 Releases
 --------
