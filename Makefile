@@ -645,16 +645,18 @@ crossing-sim:
 
 # directed runs at the crossing clockings. directed-sim runs them on the fixed RTL (release 1.5): the merge window,
 # a commit written as a held reload starts, an event after a status clear, the order of the core reset's
-# crossings with valid and with refused values, LOCKED across a core reset, and the figures of the crossings.
+# crossings with valid and with refused values, LOCKED across a core reset, the figures of the crossings, and
+# the reload's load time after core resets of each length.
 # directed-cases runs the merge run with its rule one edge off and with the start error request one edge late,
-# and the reload run expecting the commit served, on the fixed RTL; and the runs of version 2's faults and the
+# the reload run expecting the commit served, and the load time run with a bound of 60 edges, on the fixed RTL;
+# and the runs of version 2's faults and the
 # merge run on version 2's RTL. Each must fail for its reason.
 .PHONY: directed-sim directed-cases
 
 DIRECTED_DIR := $(FIX)/sim/directed
 DIRECTED_V2_DIR := $(ECO)/sim/directed
-DIRECTED_RUNS := merge reload clear reset_order reset_order_refused locked_reset measure
-DIRECTED_VARIANTS := pclk2 pclk4 core2 core4 latency3 served
+DIRECTED_RUNS := merge reload clear reset_order reset_order_refused locked_reset measure reload_time
+DIRECTED_VARIANTS := pclk2 pclk4 core2 core4 latency3 served bound60
 DIRECTED_V2_RUNS := clear reset_order reset_order_refused locked_reset merge
 directed_args_merge := +test=merge
 directed_args_reload := +test=reload
@@ -663,18 +665,21 @@ directed_args_reset_order := +test=reset_order
 directed_args_reset_order_refused := +test=reset_order_refused
 directed_args_locked_reset := +test=locked_reset
 directed_args_measure := +test=measure
+directed_args_reload_time := +test=reload_time
 directed_args_pclk2 := +test=merge +pclk_edges=2
 directed_args_pclk4 := +test=merge +pclk_edges=4
 directed_args_core2 := +test=merge +core_edges=2
 directed_args_core4 := +test=merge +core_edges=4
 directed_args_latency3 := +test=merge +request_latency=3
 directed_args_served := +test=reload +expect_commit_served
+directed_args_bound60 := +test=reload_time +reload_bound=60
 directed_reason_pclk2 := rule predicts
 directed_reason_pclk4 := rule predicts
 directed_reason_core2 := rule predicts
 directed_reason_core4 := rule predicts
 directed_reason_latency3 := request did not rise at the edges
 directed_reason_served := got pslverr 1, expected 0
+directed_reason_bound60 := the reload loaded at clk_core edge
 directed_reason_clear := the start error after the clear was lost
 directed_reason_reset_order := a reload started inside the core reset
 directed_also_reset_order := passes failed: u_core_reset_sync held inside the reset$$
@@ -709,7 +714,7 @@ $(DIRECTED_V2_DIR)/%.log: FORCE
 	$(directed_run)
 
 # lines of each run's log that directed-sim prints
-DIRECTED_FIGURES := window:\|disagree\|in one handshake\|COMMIT_BUSY rose\|COMMIT_BUSY fell\|pslverr [01]$$\|trials lost\|passes failed\|lost up to\|first reads 1\|where CORE_RESET\|falls at pclk edge [0-9]* after the write in\|locked commit: request\|pready at the 1st
+DIRECTED_FIGURES := window:\|disagree\|in one handshake\|COMMIT_BUSY rose\|COMMIT_BUSY fell\|pslverr [01]$$\|trials lost\|passes failed\|lost up to\|first reads 1\|where CORE_RESET\|falls at pclk edge [0-9]* after the write in\|locked commit: request\|pready at the 1st\|reload time: .*rises,\|reload time: [0-9]
 
 directed-sim: $(FIX)/design.json
 	@$(directed_make) $(call directed_logs,$(DIRECTED_DIR),$(DIRECTED_RUNS))

@@ -274,9 +274,12 @@ module handshake_tb;
   localparam int CORE_RESET_SYNC = 0;
   localparam int RELOAD_WAIT_SYNC = 1;
   localparam int LOCKED_SYNC = 2;
+  localparam int CORE_RESET_SEEN_SYNC = 3;
+  localparam int COMMIT_REQ_SYNC = 4;
   int hold_sync;
   bit hold_armed;
   bit hold_active;
+  bit hold_core_active;
   longint hold_forced_ps;
   int hold_edges [$];
 
@@ -349,6 +352,15 @@ module handshake_tb;
         drain_ends.push_back(hist_beats);
         hist_beats = 0;
       end
+    end
+
+    // a hold on a synchroniser into clk_core is released just after the edge, as in pclk below
+    if (hold_core_active && now_ps() > hold_forced_ps) begin
+      hold_core_active = 0;
+      hold_edges.push_back(core_times.size() - 1);
+      #0.1;
+      release dut.u_cdc.u_core_reset_seen_sync.first_stage;
+      release dut.u_cdc.u_commit_req_sync.first_stage;
     end
   end
 
@@ -498,11 +510,42 @@ module handshake_tb;
     end
   end
 
+  // the two synchronisers into clk_core on the reload's way, held across the first clk_core edge after the change
+  always @(dut.u_cdc.u_core_reset_seen_sync.d) begin
+    if (hold_armed && hold_sync == CORE_RESET_SEEN_SYNC) begin
+      if (dut.u_cdc.u_core_reset_seen_sync.d === 1'b1) begin
+        force dut.u_cdc.u_core_reset_seen_sync.first_stage = 1'b0;
+      end
+      else begin
+        force dut.u_cdc.u_core_reset_seen_sync.first_stage = 1'b1;
+      end
+      hold_armed = 0;
+      hold_core_active = 1;
+      hold_forced_ps = now_ps();
+    end
+  end
+
+  always @(dut.u_cdc.u_commit_req_sync.d) begin
+    if (hold_armed && hold_sync == COMMIT_REQ_SYNC) begin
+      if (dut.u_cdc.u_commit_req_sync.d === 1'b1) begin
+        force dut.u_cdc.u_commit_req_sync.first_stage = 1'b0;
+      end
+      else begin
+        force dut.u_cdc.u_commit_req_sync.first_stage = 1'b1;
+      end
+      hold_armed = 0;
+      hold_core_active = 1;
+      hold_forced_ps = now_ps();
+    end
+  end
+
   function automatic string sync_name(input int sync);
     case (sync)
       CORE_RESET_SYNC: return "u_core_reset_sync";
       RELOAD_WAIT_SYNC: return "u_reload_wait_sync";
       LOCKED_SYNC: return "u_locked_sync";
+      CORE_RESET_SEEN_SYNC: return "u_core_reset_seen_sync";
+      COMMIT_REQ_SYNC: return "u_commit_req_sync";
       default: return "no synchroniser";
     endcase
   endfunction
@@ -1793,6 +1836,135 @@ module handshake_tb;
     measure_locked_commit();
   endtask
 
+  // run 7: the reload's load time after a core reset of each length, with the engine stopped and no commit in
+  // flight. rst_core_n falls at a phase of pclk and stays low for a length within 0.9 ns above each of
+  // RELOAD_LENGTHS_PS; the clk_core edges are counted from the first after rst_core_n rises (edge 1) to the edge
+  // that loads the shadow registers. Each pass holds no synchroniser or one on the reload's way across one edge
+  // of its clock: u_core_reset_sync at the rise of the held core reset, u_core_reset_seen_sync at the rise of
+  // the register block's sighting, u_reload_wait_sync at the wait's rise or u_commit_req_sync at the reload
+  // request's rise. Every load must carry the
+  // register values, and come before clk_core edge reload_bound (the interface's bound, 100 by default).
+  localparam int RELOAD_PHASES = 40;
+  localparam int RELOAD_LENGTHS = 9;
+  localparam longint RELOAD_LENGTHS_PS [RELOAD_LENGTHS] = '{1000, 2000, 5000, 10000, 18000, 20000, 30000, 100000, 1000000};
+  localparam int RELOAD_PASSES = 5;
+  localparam int RELOAD_SYNC [RELOAD_PASSES] = '{NO_SYNC, CORE_RESET_SYNC, CORE_RESET_SEEN_SYNC, RELOAD_WAIT_SYNC,
+                                                 COMMIT_REQ_SYNC};
+  int reload_bound;
+
+  // a time moved off the clk_core edges by at least 50 ps, so that rst_core_n never changes at an edge
+  function automatic longint off_core_edge(input longint time_ps);
+    longint phase;
+    phase = core_phase(time_ps);
+    if (phase < 50) begin
+      return time_ps + 50 - phase;
+    end
+    if (phase > core_ps - 50) begin
+      return time_ps + core_ps + 50 - phase;
+    end
+    return time_ps;
+  endfunction
+
+  task automatic reload_time();
+    longint reset_ps;
+    longint release_ps;
+    longint start_ps;
+    int load_edge;
+    int least [RELOAD_PASSES][RELOAD_LENGTHS];
+    int most [RELOAD_PASSES][RELOAD_LENGTHS];
+    int pass_least;
+    int pass_most;
+    int polls;
+    int failures;
+    int errors_before;
+    string failed;
+    string pass_name;
+
+    stream_on = 0;
+    apb_write(TRACE_FRAMES, 3, 0);
+    failures = 0;
+    for (int pass = 0; pass < RELOAD_PASSES; pass++) begin
+      errors_before = errors;
+      pass_name = RELOAD_SYNC[pass] == NO_SYNC ? "no hold" : {sync_name(RELOAD_SYNC[pass]), " held"};
+      hold_sync = RELOAD_SYNC[pass];
+      for (int length = 0; length < RELOAD_LENGTHS; length++) begin
+        least[pass][length] = 1000;
+        most[pass][length] = -1;
+        for (int trial = 0; trial < RELOAD_PHASES; trial++) begin
+          @(posedge pclk);
+          start_ps = off_core_edge(now_ps() + pclk_ps + trial * pclk_ps / RELOAD_PHASES + 137);
+          wait_until(start_ps);
+          hold_edges.delete();
+          shadow_loads.delete();
+          hold_armed = RELOAD_SYNC[pass] == CORE_RESET_SYNC || RELOAD_SYNC[pass] == CORE_RESET_SEEN_SYNC;
+          rst_core_n <= 1'b0;
+          reset_ps = now_ps();
+          wait_until(off_core_edge(reset_ps + RELOAD_LENGTHS_PS[length] + trial * 900 / RELOAD_PHASES));
+          rst_core_n <= 1'b1;
+          release_ps = now_ps();
+          // the held core reset may rise after a short reset has ended, so a hold at the start stays armed
+          if (RELOAD_SYNC[pass] == RELOAD_WAIT_SYNC || RELOAD_SYNC[pass] == COMMIT_REQ_SYNC) begin
+            hold_armed = 1;
+          end
+          polls = 0;
+          while (shadow_loads.size() == 0 && polls < 400) begin
+            @(negedge clk_core);
+            polls++;
+          end
+          hold_armed = 0;
+          if (shadow_loads.size() == 0) begin
+            report_error($sformatf("%s: reset of %0d ps: no load within 400 clk_core cycles of rst_core_n rising", pass_name,
+                                   release_ps - reset_ps));
+            continue;
+          end
+          load_edge = shadow_loads[0] - first_core_after(release_ps) + 1;
+          least[pass][length] = load_edge < least[pass][length] ? load_edge : least[pass][length];
+          most[pass][length] = load_edge > most[pass][length] ? load_edge : most[pass][length];
+          if (RELOAD_SYNC[pass] != NO_SYNC && hold_edges.size() == 0) begin
+            report_error($sformatf("%s: reset of %0d ps: the hold was not applied", pass_name, release_ps - reset_ps));
+          end
+          if (load_edge >= reload_bound) begin
+            report_error($sformatf("%s: reset of %0d ps starting %0d ps after a pclk edge: the reload loaded at clk_core edge %0d after rst_core_n rose, before edge %0d expected",
+                                   pass_name, release_ps - reset_ps, pclk_phase(reset_ps), load_edge, reload_bound));
+          end
+
+          // the reload's handshake ends, and the load carried the register values
+          polls = 0;
+          do begin
+            @(negedge pclk);
+            polls++;
+          end while ((dut.u_apb.commit_busy !== 1'b0 || dut.u_apb.core_reset_p !== 1'b0 || dut.u_cdc.commit_ack_c !== 1'b0)
+                     && polls < 60);
+          repeat (4) @(negedge pclk);
+          if (shadow_loads.size() != 1 || dut.u_control.shadow.trace_frames !== 16'd3 || dut.u_apb.commit_busy !== 1'b0) begin
+            report_error($sformatf("%s: reset of %0d ps: %0d loads, shadow TRACE_FRAMES %0d, COMMIT_BUSY %b; one load of the register values expected",
+                                   pass_name, release_ps - reset_ps, shadow_loads.size(), dut.u_control.shadow.trace_frames,
+                                   dut.u_apb.commit_busy));
+          end
+        end
+        $display("%s: reload time: %s: rst_core_n low for %0.1f to %0.1f ns: load at clk_core edge %0d to %0d after rst_core_n rises, %0d phases",
+                 label, pass_name, RELOAD_LENGTHS_PS[length] / 1000.0, (RELOAD_LENGTHS_PS[length] + 900) / 1000.0,
+                 least[pass][length], most[pass][length], RELOAD_PHASES);
+      end
+      pass_least = 1000;
+      pass_most = -1;
+      for (int length = 0; length < RELOAD_LENGTHS; length++) begin
+        pass_least = least[pass][length] < pass_least ? least[pass][length] : pass_least;
+        pass_most = most[pass][length] > pass_most ? most[pass][length] : pass_most;
+      end
+      $display("%s: reload time: %s: load at clk_core edge %0d to %0d after rst_core_n rises, for resets of 1 ns and longer",
+               label, pass_name, pass_least, pass_most);
+      if (errors != errors_before) begin
+        failed = failures == 0 ? pass_name : {failed, "; ", pass_name};
+        failures++;
+      end
+    end
+    hold_sync = NO_SYNC;
+    apb_write(TRACE_FRAMES, 1, 0);
+    $display("%s: reload time: %0d of %0d passes failed: %s", label, failures, RELOAD_PASSES,
+             failures == 0 ? "none" : failed);
+  endtask
+
   initial begin
     errors = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1822,6 +1994,9 @@ module handshake_tb;
     if (!$value$plusargs("last_spacing=%d", last_spacing)) begin
       last_spacing = 45;
     end
+    if (!$value$plusargs("reload_bound=%d", reload_bound)) begin
+      reload_bound = 100;
+    end
     if (!$value$plusargs("phases=%d", phases)) begin
       phases = 40;
     end
@@ -1831,6 +2006,7 @@ module handshake_tb;
     hold_sync = NO_SYNC;
     hold_armed = 0;
     hold_active = 0;
+    hold_core_active = 0;
     label = $sformatf("handshake_sim %s pclk %0.1f:%0.3f", test_name, pclk_period_ns, pclk_offset_ns);
     hist_first = -1;
     hist_beats = 0;
@@ -1859,9 +2035,12 @@ module handshake_tb;
     if (test_name == "measure" || test_name == "all") begin
       measure();
     end
+    if (test_name == "reload_time" || test_name == "all") begin
+      reload_time();
+    end
     if (test_name != "merge" && test_name != "reload" && test_name != "clear" && test_name != "reset_order"
         && test_name != "reset_order_refused" && test_name != "locked_reset" && test_name != "measure"
-        && test_name != "all") begin
+        && test_name != "reload_time" && test_name != "all") begin
       report_error($sformatf("no run named %s", test_name));
     end
 
