@@ -538,8 +538,9 @@ Resets
      - pclk
      - returns every APB register to its reset value and withdraws a waiting commit. The engine runs
        on with its shadow copy. An event is lost if its request would rise before the register
-       block leaves reset (the ``pclk`` edge from which ``pready`` is high), or at the first or second
-       ``clk_core`` edge after it, while the APB reset still holds the core's requests.
+       block leaves reset at the second ``pclk`` edge after ``presetn`` rises (after which ``pready``
+       is high), or at the first or second ``clk_core`` edge after that ``pclk`` edge, while the APB
+       reset still holds the core's requests.
 
 Versions
 --------
