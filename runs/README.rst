@@ -393,6 +393,18 @@ this table, named by their titles, give the paths, the cause and the fix.
      - 0
      - 7,597; die 45,387 um2
      - Release 1.5
+   * - R34
+     - 78b7c11 to b9440fb
+     - directed ``reload_time`` run: the reload's load edge after core resets of 1 ns to 1 us, 40 to
+       73 with no hold and up to 84 with one synchroniser late; directed runs 0 of 104 failed, 0 of 12
+       cases missed; the interface's APB reset row and the specification's load time corrected
+     - +25.1 (fix, R33)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 7,597
+     - Two reset statements of release 1.5
 
 Releases
 --------
