@@ -403,11 +403,9 @@ the register block sends the current register values as a reload, a commit with 
 restart. The wait crosses to ``pclk`` by a two-flop synchroniser. The core sends it only once the
 register block has seen the reset, and holds its reset state until the wait is sent, so the wait
 arrives while ``STATUS.CORE_RESET`` reads 1 and the reload is owed from the cycle in which
-``CORE_RESET`` falls. The reload loads 40 to 73 ``clk_core`` cycles after ``rst_core_n`` rises, and
-40 to 53 after a reset of 20 ns or longer, since after a shorter one the core's reset state lasts until
-the register block's sighting of it has come back. Where a synchroniser on the way resolves one cycle
-late, it loads up to 84 cycles after, and up to 63 after a reset of 20 ns or longer (run R34, with
-``clk_core`` at 904 ps and ``pclk`` at 9.7 to 10.3 ns).
+``CORE_RESET`` falls. The reload loads 40 to 73 ``clk_core`` cycles after ``rst_core_n`` rises (40
+to 53 after a reset of 20 ns or longer), and up to 84 (63) where a synchroniser on the way resolves one
+cycle late (run R34, with ``clk_core`` at 904 ps and ``pclk`` at 9.7 to 10.3 ns).
 
 A commit in flight across the reset is held, and the core loads it a few cycles after the reset
 ends. It carries the current register values, since configuration writes are refused while it is
