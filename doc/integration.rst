@@ -163,11 +163,11 @@ first send a reload of its reset values. It then writes the configuration regist
 completes before the FFT engine starts. The FFT engine may then start its stream.
 
 After a core reset alone, the engine ignores ``fft_start`` until the register block has reloaded the
-configuration, which takes about 30 to 60 ``clk_core`` cycles. An FFT engine that keeps streaming
-through the reset loses the frame in progress and the next one at most. ``STATUS.LOCKED`` rises when the engine
-takes the first ``fft_start``. The first trace dump follows the first trace interval, and the first
-histogram drain the first window. The readout receiver must take 2,048 beats within each window to
-avoid ``HIST_OVERRUN``.
+configuration, in the time given in specification, section Clocks and resets. An FFT engine that
+keeps streaming through the reset loses the frame in progress and the next one at most.
+``STATUS.LOCKED`` rises when the engine takes the first ``fft_start``. The first trace dump follows
+the first trace interval, and the first histogram drain the first window. The readout receiver must
+take 2,048 beats within each window to avoid ``HIST_OVERRUN``.
 
 Power
 -----
